@@ -247,8 +247,8 @@ module tmu (
   );
 
   // OPERANDS
-  logic [3:0][127:0] a_operand;
-  logic [3:0][127:0] b_operand;
+  logic [3:0][143:0] a_operand;
+  logic [3:0][143:0] b_operand;
 
   tmu_operand u_operand (
     .clk            (clk),
@@ -256,6 +256,8 @@ module tmu (
     .fetch_enable   (fetch_enable),
     .operand_enable (operand_enable),
     .a_pair         (a_pair),
+    .sign_a         (sign_a),
+    .sign_b         (sign_b),
     .bank_data      (bank_data),
     .rotated        (rotated),
     .a_operand      (a_operand),
@@ -275,8 +277,6 @@ module tmu (
       .reduce_enable     (reduce_enable),
       .accumulate_enable (accumulate_enable),
       .forward_word      (forward_word),
-      .sign_a            (sign_a),
-      .sign_b            (sign_b),
       .a_operand         (a_operand[column]),
       .b_operand         (b_operand[column]),
       .accumulator_word  (accumulator_word[column]),

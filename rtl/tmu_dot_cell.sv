@@ -1,11 +1,9 @@
-// One dot-product cell: four INT8 products and their exact 19-bit sum.
+// One dot-product cell: four products of sign-extended INT8 bytes and their exact 19-bit sum.
 module tmu_dot_cell (
   input  logic               product_clock,
   input  logic               cell_clock,
-  input  logic               sign_a,
-  input  logic               sign_b,
-  input  logic [31:0]        a_bytes,
-  input  logic [31:0]        b_bytes,
+  input  logic [35:0]        a_bytes,
+  input  logic [35:0]        b_bytes,
   output logic signed [18:0] cell_sum
 );
 
@@ -17,8 +15,8 @@ module tmu_dot_cell (
     logic signed [8:0]  b_value;
     logic signed [16:0] full_product;
 
-    assign a_value = {sign_a && a_bytes[8*lane + 7], a_bytes[8*lane +: 8]};
-    assign b_value = {sign_b && b_bytes[8*lane + 7], b_bytes[8*lane +: 8]};
+    assign a_value = a_bytes[9*lane +: 9];
+    assign b_value = b_bytes[9*lane +: 9];
     assign full_product = a_value * b_value;
 
     // Every product lies in -32640 to 65025, so 17 bits hold it exactly.

@@ -7,10 +7,8 @@ module tmu_dot_column (
   input  logic         reduce_enable,
   input  logic         accumulate_enable,
   input  logic         forward_word,
-  input  logic         sign_a,
-  input  logic         sign_b,
-  input  logic [127:0] a_operand,
-  input  logic [127:0] b_operand,
+  input  logic [143:0] a_operand,
+  input  logic [143:0] b_operand,
   input  logic [31:0]  accumulator_word,
   output logic [31:0]  running_sum
 );
@@ -56,10 +54,8 @@ module tmu_dot_column (
     tmu_dot_cell u_cell (
       .product_clock (product_clock),
       .cell_clock    (cell_clock),
-      .sign_a        (sign_a),
-      .sign_b        (sign_b),
-      .a_bytes       (a_operand[32*group +: 32]),
-      .b_bytes       (b_operand[32*group +: 32]),
+      .a_bytes       (a_operand[36*group +: 36]),
+      .b_bytes       (b_operand[36*group +: 36]),
       .cell_sum      (cell_sum[group])
     );
   end

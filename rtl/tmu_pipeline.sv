@@ -170,12 +170,8 @@ module tmu_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operand_enable) begin
-      sign_a <= data_item.sign_a;
-      sign_b <= data_item.sign_b;
-    end
-  end
+  assign sign_a = data_item.sign_a;
+  assign sign_b = data_item.sign_b;
 
   assign product_enable = operand_item.valid;
   assign cell_enable = product_item.valid;

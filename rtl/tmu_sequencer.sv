@@ -389,13 +389,24 @@ module tmu_sequencer
   end
 
   // ERROR COUNTS
+  // An illegal operation is counted one cycle after it is taken, which keeps the count off the 410 ps input path.
+  logic illegal_accepted;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      illegal_accepted <= 1'b0;
+    end else begin
+      illegal_accepted <= operation_accept && !op_legal;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       error_operation <= '0;
       error_tag <= '0;
       error_repeat <= '0;
     end else begin
-      if (operation_accept && !op_legal && error_operation != 16'hFFFF) begin
+      if (illegal_accepted && error_operation != 16'hFFFF) begin
         error_operation <= error_operation + 16'd1;
       end
       if (load_valid && !load_keep && error_tag != 16'hFFFF) begin
