@@ -1,0 +1,130 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+THREADS ?= 4
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Yosys maps plain flops to DFFHQx4, which has no scan twin, so it is barred here: the platform overwrites the list.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(abspath $(BUILD)/orfs) \
+	RTL_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	NUM_CORES=$(THREADS)
+
+.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci-flow early check-floorplan clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage's stamp is rewritten only when the hash of its inputs changes, so make reruns a stage on new
+# content and never on a new date alone.
+$(BUILD)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_VARS_$*)"; sha256sum $(STAMP_FILES_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+# Synthesis reads only the clock period from the constraints, so other SDC edits do not resynthesize.
+STAMP_FILES_synth = $(RTL_FILES) flow/config.mk
+STAMP_VARS_synth = $(DONT_USE) $(FLOW_HOME) $(shell grep -h create_clock constraints/tmu_func.sdc)
+synth: $(BUILD)/synth/tmu.v
+$(BUILD)/synth/tmu.v: $(BUILD)/stamps/synth.sum
+	rm -rf $(BUILD)/orfs
+	$(ORFS) $(abspath $(BUILD)/orfs)/results/asap7/tmu/base/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $(BUILD)/orfs/reports/asap7/tmu/base/synth_stat.txt $(BUILD)/synth/stat.txt
+	cp $(BUILD)/orfs/results/asap7/tmu/base/1_2_yosys.v $@
+
+# STAGES AFTER SYNTHESIS
+# Each stage is one OpenROAD session that reads the previous database and writes its own. A stamp hashes the
+# stage's inputs, so they are built before it.
+OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit
+FLOW := $(BUILD)/flow
+run_stage = mkdir -p $(FLOW) $(BUILD)/logs && $(3) $(OPENROAD) $(1) > $(BUILD)/logs/$(2).log 2>&1 \
+	|| { grep -E '^(Error|\[ERROR)' $(BUILD)/logs/$(2).log; tail -5 $(BUILD)/logs/$(2).log; exit 1; }
+
+STAMP_FILES_scan = $(BUILD)/synth/tmu.v flow/libraries.tcl flow/scan_swap.tcl
+scan: $(FLOW)/1_scan.odb
+$(FLOW)/1_scan.odb: $(BUILD)/stamps/scan.sum
+	$(call run_stage,flow/scan_swap.tcl,1_scan,NETLIST=$(BUILD)/synth/tmu.v OUTPUT=$@)
+$(BUILD)/stamps/scan.sum: $(BUILD)/synth/tmu.v
+
+STAMP_FILES_floorplan = $(FLOW)/1_scan.odb flow/libraries.tcl flow/floorplan.tcl
+floorplan: $(FLOW)/2_floorplan.odb
+$(FLOW)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sum
+	$(call run_stage,flow/floorplan.tcl,2_floorplan,INPUT=$(FLOW)/1_scan.odb OUTPUT=$@)
+$(BUILD)/stamps/floorplan.sum: $(FLOW)/1_scan.odb
+
+STAMP_FILES_pins = $(FLOW)/2_floorplan.odb flow/libraries.tcl flow/pins.tcl
+pins: $(FLOW)/3_pins.odb
+$(FLOW)/3_pins.odb: $(BUILD)/stamps/pins.sum
+	$(call run_stage,flow/pins.tcl,3_pins,INPUT=$(FLOW)/2_floorplan.odb OUTPUT=$@)
+$(BUILD)/stamps/pins.sum: $(FLOW)/2_floorplan.odb
+
+STAMP_FILES_pdn = $(FLOW)/3_pins.odb flow/libraries.tcl flow/pdn.tcl
+pdn: $(FLOW)/4_pdn.odb
+$(FLOW)/4_pdn.odb: $(BUILD)/stamps/pdn.sum
+	$(call run_stage,flow/pdn.tcl,4_pdn,INPUT=$(FLOW)/3_pins.odb OUTPUT=$@)
+$(BUILD)/stamps/pdn.sum: $(FLOW)/3_pins.odb
+
+STAMP_FILES_taps = $(FLOW)/4_pdn.odb flow/libraries.tcl flow/taps.tcl
+taps: $(FLOW)/5_taps.odb
+$(FLOW)/5_taps.odb: $(BUILD)/stamps/taps.sum
+	$(call run_stage,flow/taps.tcl,5_taps,INPUT=$(FLOW)/4_pdn.odb OUTPUT=$@)
+$(BUILD)/stamps/taps.sum: $(FLOW)/4_pdn.odb
+
+STAMP_FILES_global_place = $(FLOW)/5_taps.odb flow/libraries.tcl flow/global_place.tcl constraints/tmu_func.sdc flow/scan_enable.tcl
+global_place: $(FLOW)/6_global_place.odb
+$(FLOW)/6_global_place.odb: $(BUILD)/stamps/global_place.sum
+	$(call run_stage,flow/global_place.tcl,6_global_place,INPUT=$(FLOW)/5_taps.odb OUTPUT=$@)
+$(BUILD)/stamps/global_place.sum: $(FLOW)/5_taps.odb
+
+STAMP_FILES_scan_chains = $(FLOW)/6_global_place.odb flow/libraries.tcl flow/scan_stitch.tcl
+scan_chains: $(FLOW)/7_scan_chains.odb
+$(FLOW)/7_scan_chains.odb: $(BUILD)/stamps/scan_chains.sum
+	$(call run_stage,flow/scan_stitch.tcl,7_scan_chains,INPUT=$(FLOW)/6_global_place.odb OUTPUT=$@ CHAINS=$(FLOW)/scan_chains.txt)
+$(BUILD)/stamps/scan_chains.sum: $(FLOW)/6_global_place.odb
+
+STAMP_FILES_place = $(FLOW)/7_scan_chains.odb flow/libraries.tcl flow/detail_place.tcl constraints/tmu_func.sdc flow/scan_enable.tcl
+place: $(FLOW)/8_place.odb
+$(FLOW)/8_place.odb: $(BUILD)/stamps/place.sum
+	$(call run_stage,flow/detail_place.tcl,8_place,INPUT=$(FLOW)/7_scan_chains.odb OUTPUT=$@)
+$(BUILD)/stamps/place.sum: $(FLOW)/7_scan_chains.odb
+
+# REPORTS
+# Slow-corner timing, utilization and global-route congestion of the placed design, and a layout picture.
+STAMP_FILES_report = $(FLOW)/8_place.odb flow/libraries.tcl flow/report_place.tcl flow/geometry.tcl flow/picture.py \
+	constraints/tmu_func.sdc
+report: $(BUILD)/reports/place/summary.txt
+$(BUILD)/reports/place/summary.txt: $(BUILD)/stamps/report.sum
+	$(call run_stage,flow/report_place.tcl,9_report,INPUT=$(FLOW)/8_place.odb OUTPUT=$(FLOW)/9_global_route.odb REPORTS=$(BUILD)/reports/place)
+	$(call run_stage,flow/geometry.tcl,9_geometry,INPUT=$(FLOW)/8_place.odb GEOMETRY=$(BUILD)/reports/place/geometry.tsv)
+	klayout -b -rd geometry=$(BUILD)/reports/place/geometry.tsv -rd picture=$(BUILD)/reports/place/layout.png -r flow/picture.py
+	cat $@
+$(BUILD)/stamps/report.sum: $(FLOW)/8_place.odb
+
+# CI
+# Through global placement and scan stitching, in both modes: no unconstrained endpoint, no constraint that
+# matches nothing, no illegal macro and no unconnected supply. Then the floorplan check and signoff's early run.
+ci-flow: $(FLOW)/7_scan_chains.odb
+	for mode in func shift; do \
+	  $(call run_stage,flow/ci_checks.tcl,ci_$$mode,INPUT=$< MODE=$$mode SDC=constraints/tmu_$$mode.sdc) || exit 1; \
+	  if grep -E 'STA-[0-9]+\].*not found' $(BUILD)/logs/ci_$$mode.log; then echo "FAIL constraints match nothing"; exit 1; fi; \
+	  grep 'ci checks passed' $(BUILD)/logs/ci_$$mode.log; \
+	done
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$< STAGE=--global
+	$(MAKE) --no-print-directory early DATABASE=$<
+
+# The floorplan check reads the legal placement by default. STAGE=--global takes a global placement.
+DATABASE ?= $(FLOW)/8_place.odb
+check-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(STAGE) $(DATABASE)
+
+early:
+	signoff run signoff/tmu.toml --early $(DATABASE) --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(FLOW) $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
