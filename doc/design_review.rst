@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Findings R1 to R12 come
+from that review. S1 to S5 come from a second review of the revised architecture. Each
+fix below is in the specification, and each finding names the bench run, assertion or
+physical check that covers it. The bench assertions (store latency bound, no-bubble rule,
+reset window, each row and completion exactly once) are active in all bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - LOAD, LOAD, DOT into 8, STORE of 8. The STORE was registered one edge after the
+       DOT started and reached the pins about 276 cycles later.
+     - serious
+     - The issue register is the current operation. op_ready rises one cycle before the
+       current operation's last bank access, so an operation is registered only when it
+       can start at the next edge.
+     - store latency assertion, bench run directed (STORE behind a busy unit), and the
+       no-bubble assertion in bench run workload (LOAD then DOT)
+   * - R2
+     - STORE of tile 8 from idle. With the S0 address register the reads fell on edges 2
+       to 5 and the row reached the pins at edge 6.
+     - serious
+     - The first access of each STORE, ZERO and DOT takes its address from the issue register,
+       and the last accumulator word goes from the bank straight into the output
+       register, so the row is out at edge 5.
+     - store latency assertion, with a STORE of tile 8 from idle in bench run stalls, and
+       the setup check of the issue register to bank address and accumulator bank to
+       output register paths
+   * - R3
+     - The last pass of a DOT read its accumulator word in S5, after the DOT's last bank
+       read, while a STORE of either accumulator needed the same read port.
+     - serious
+     - Each pass reads its accumulator word as its kb = 0 item leaves the bank data
+       registers and holds it from S3 to S6, so all accumulator reads of a DOT end with
+       its last tile-bank read.
+     - bench run directed (DOT then STORE of the same and of the other accumulator, data
+       and latency)
+   * - R4
+     - DOT into 8, ZERO 8, STORE 8 sent the old values, because the zero flags were used
+       only in S6.
+     - serious
+     - The flags mask each store word, the last-word bypass too, and clear only when a
+       DOT write-back or a LOAD writes the word.
+     - bench run directed (ZERO then STORE, ZERO then DOT then STORE, and DOT then ZERO
+       then STORE, for each accumulator)
+   * - R5
+     - With the banks in order across the die, B crossed the width twice. About 1,280
+       read-side and 512 write-side wires crossed the middle, against 35 usable tracks
+       per micron in the rows and 290 over a bank.
+     - serious
+     - Parity split. Even banks, lanes, columns 0 and 1 and accumulator bank 0 in the
+       west half, odd ones in the east. Rotations are 4:1 muxes within a half, and only
+       the 128-bit A broadcast and control cross the middle.
+     - global route congestion report of each placement run
+   * - R6
+     - Registered ready let a tile-2 row in after tile 1's 16th row, with no LOAD of
+       tile 2 current, and let a ZERO and a STORE into one free issue slot.
+     - serious
+     - op_ready's next state uses op_valid at the pin. ld_ready never lets in a row the
+       current LOAD cannot take, and with one row left it is high for single cycles only.
+     - bench run stalls (back-to-back LOADs with the next tile's rows offered early,
+       op_valid held high while busy)
+   * - R7
+     - st_ready fell while row r was on the pins, and row r was overwritten by r+1
+       before the unit saw it. Stalling the output flops, bank data registers and bank
+       enables from the pin in the same cycle needed about 290 ps of the 240 ps left.
+     - serious
+     - st_ready is registered and one skid row stands behind the output register. A
+       refused row is sent again from the skid, so rows can leave out of order, each with
+       its row tag. cmp_ready drives the completion flops' hold enable directly.
+     - bench runs stalls and random (random st_ready and cmp_ready, every row and
+       completion once)
+   * - R8
+     - rst_n fell in cycle 500 and the synchronized reset reached the port flops two to
+       three cycles later, while transfers still completed and were lost.
+     - serious
+     - The fix (handshake outputs gated by the raw reset pin) is replaced by S5.
+     - reset window assertion in bench runs core_reset and cfg_reset
+   * - R9
+     - The A select was registered in S3 and the B operand in S2, so A bytes 0 to 15 met
+       B rows 4 to 7.
+     - moderate
+     - The A select and the B operand register are both registered in S2.
+     - bench run directed (DOTs on known values)
+   * - R10
+     - A bank address pin driven by a scan flop 2 um away arrived at 33 ps at FF, against
+       55 ps of hold plus 8 ps of uncertainty, about -30 ps. The same holds for each
+       address, enable and nearby data pin.
+     - moderate
+     - Write mask tied off. Up to about 880 delay cells budgeted in the bank channels and
+       counted in the cell and area estimates.
+     - hold at FF after clock tree synthesis
+   * - R11
+     - Eight banks take 133.8 of 186 um. Eight separate channels with 2 um halos left
+       20 um of rows for 73 scan flops, a clock gate and hold cells per bank, and nothing
+       for the sequencer.
+     - moderate
+     - Banks mirrored in pairs so two pin edges share a channel, halos set in the
+       floorplan script, and the issue port and sequencer moved to the west end of the
+       operand band.
+     - floorplan check of the mirrored pairs and halos on each placement
+   * - R12
+     - Scan flop clock to output and setup at SS were left out, so a stage had about
+       745 ps rather than 790, and the south ports about 240 ps in and 170 ps out rather
+       than 290.
+     - minor
+     - The budgets are now 745, 240 and 170 ps.
+     - placed setup timing at SS
+   * - S1
+     - A register-tile STORE is refused at its end while the next DOT is already
+       registered. The DOT's first read overwrites the bank data registers that still
+       hold row 15, which is lost. A ZERO after a stalled accumulator STORE zeroes its
+       last word in the same way.
+     - serious
+     - A store stall also freezes the next operation's first access, flag update and
+       bank data capture until the STORE's rows are safe.
+     - bench run stalls (STORE then DOT, ZERO or LOAD, with one of rows 12 to 15
+       refused)
+   * - S2
+     - An accumulator row is alone at the output. The unit dropped st_valid after a
+       refusal and re-sent every second cycle, and an L1 answering st_valid with a
+       one-cycle st_ready one cycle later never met it, so the STORE hung.
+     - serious
+     - A refused or single row stays on the pins with st_valid high until it is taken.
+       st_ready at the pin reaches only the st_valid flop and its registered copy.
+     - bench run stalls (one-cycle-late receiver on accumulator and register tile STOREs)
+   * - S3
+     - With cmp_ready low for about 150 cycles and short ZEROs issued, a sixth operation
+       was accepted with no completion entry free, and its completion was lost.
+     - serious
+     - An entry is reserved when an operation is registered, and op_ready rises only if
+       a queue entry is still free after that edge. Four queue entries and the output
+       flops hold five completions in all.
+     - bench run stalls (cmp_ready held low over eight operations, short ZEROs and an
+       illegal operation included, until all five entries are in use)
+   * - S4
+     - A wrong-tag or repeated last row left the end of a LOAD undefined. Counting
+       distinct rows would hang the unit until a core reset, and counting transfers was
+       not stated.
+     - serious
+     - A LOAD ends after 16 accepted transfers whatever their tags. Wrong-tag rows are
+       dropped, repeated rows written again, both counted, and the LOAD completes with
+       cmp_error set.
+     - bench run errors (wrong-tag and repeated rows, last row included, cmp_error and
+       counts read through the register port)
+   * - S5
+     - The raw asynchronous reset pin, gating handshake outputs after their flops, could
+       switch op_ready inside the core's setup window, and the timing exception hid the
+       path. reg_ack had the same fault.
+     - serious
+     - Replaces R8's raw-pin gate. The synchronized reset clears the handshake flops, the
+       logic behind them is reset one cycle later, and each handshake output is a plain
+       flop output timed with no exception.
+     - reset window assertion in bench runs core_reset and cfg_reset, and timing
+       sign-off of the handshake outputs with no exception

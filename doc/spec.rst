@@ -1,0 +1,889 @@
+==========================
+Rewarewa-TMU specification
+==========================
+
+Rewarewa-TMU is the INT8 tile matrix unit of one core of a 64-core server CPU. The core
+issues decoded tile operations on the west edge, the L1 moves 64-byte tile rows in and out
+on the south edge, and a slow register port on the east edge carries mode, status and
+error counts. We build it as one flat ASAP7 hard macro at 1.1 GHz (909 ps) with ten SRAM
+macros and about 60,000 standard cells (first trial synthesis, see Floorplan).
+
+Eight 1 KB register tiles sit in eight single-port banks and two 16x16 INT32 accumulator
+tiles in two two-port banks. A grid of four K-groups by four columns forms the dot
+products. Each cell sums four INT8 products, and each column adds its K-group sum into the
+accumulator. The column count is the localparam ``COLUMNS`` of the top module ``tmu``.
+Only ``COLUMNS = 4`` is implemented. The sequencer, the operand registers and the
+rotations are written for four columns and the RTL does not check the value, so changing
+it alone does not give a working unit. The floorplan is also built for four columns.
+
+What a neighbour sees at the ports is given in the Interface description. This document
+covers the design behind the ports, its floorplan and its clocking.
+
+
+Operations
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 50 16
+
+   * - op_code
+     - operation
+     - effect
+     - bank cycles (register tile / accumulator)
+   * - 0
+     - LOAD
+     - writes the 16 rows that arrive on the load port into tile op_tile
+     - 16 / 64
+   * - 1
+     - STORE
+     - sends the 16 rows of tile op_tile out on the store port
+     - 16 / 64
+   * - 2
+     - ZERO
+     - clears tile op_tile
+     - 16 / 1
+   * - 3
+     - DOT
+     - adds A x B into accumulator op_tile - 8, with A = tile op_src_a and B = tile op_src_b
+     - accumulator only, 272
+
+Tiles 0 to 7 are register tiles and tiles 8 and 9 are the accumulators. An operation is
+illegal if op_tile is 10 or more, or if it is a DOT with op_tile below 8. The source
+fields cannot be illegal, and a DOT may name one tile as both A and B. An illegal
+operation makes no bank access and changes nothing. It takes one issue cycle, completes in
+order with cmp_error set and counts in ERR_OP. LOAD, STORE and ZERO ignore op_src_a,
+op_src_b, op_sign_a and op_sign_b.
+
+A is 16 rows by 64 bytes (M by K). B has 16 rows of 64 bytes, where row j holds the K
+values 4j to 4j+3 for each of the 16 output columns. With A[m][k] byte k of row m of
+tile op_src_a and B[j][x] byte x of row j of tile op_src_b, a DOT computes::
+
+    C[m][n] = C[m][n] + sum over k = 0..63 of A[m][k] * B[k/4][4n + k%4]
+
+A bytes are sign-extended when op_sign_a is 1 and zero-extended when it is 0, and B bytes
+follow op_sign_b in the same way. Every group of four products is summed exactly, and the
+sums accumulate modulo 2^32 without saturation. C[m][n] is the INT32 at bytes 4n to 4n+3
+of accumulator row m, little endian. An accumulator row therefore has the same 64-byte
+format as a register tile row, and both kinds of tile move through the same ports.
+
+
+Tile and accumulator layouts
+============================
+
+A row is divided into eight chunks of 64 bits. Chunk c holds bytes 8c to 8c+7, which are
+bits 64c to 64c+63 of ld_data and st_data.
+
+Register tiles
+   Tile t, row r occupies word 16t + r in each tile bank. Chunk c of the row is stored
+   in bank (c + 2r) mod 8. The skew puts the four B rows that a DOT cycle needs in four
+   different bank pairs, and it keeps each chunk in a bank of its parity (even chunks
+   in even banks).
+
+Accumulators
+   Accumulator a (tile 8 + a), row m and pass np map to word 64a + 4m + np of both
+   accumulator banks. Bank 0 holds columns 4np and 4np+1 (row chunk 2np) and bank 1 holds
+   columns 4np+2 and 4np+3 (row chunk 2np+1). The write mask is tied to all ones, so each
+   write is a whole word.
+
+Zero flags
+   Each accumulator has 64 word flags, one for each word index 4m + np, covering both
+   banks. An accumulator ZERO sets all 64 in one cycle. A set flag makes its word read as
+   zero in the forward select and on the store path, including the last-word bypass. A
+   flag is cleared when a DOT write-back or a LOAD writes its word, and a core reset
+   clears all flags.
+
+The memories are behind the wrappers ``tmu_tile_bank`` (``fakeram7_128x64``) and
+``tmu_acc_bank`` (``fakeregfile_128x64``, both clock pins on ``clk``). The kit ships no
+usable simulation model for either macro, so the project keeps behavioural models
+for simulation. A read updates the read data on the clock edge, and the read data holds
+until the next read, through writes and idle cycles. The design never reads and writes one
+word in the same cycle.
+
+
+The parity split
+================
+
+Every 512-bit flow splits into an even half and an odd half that never meet:
+
+- In a DOT cycle at pass np and K block kb, K-group g of column j needs bytes 16np + 4j to
+  16np + 4j + 3 of B row 4kb + g. That is chunk 2np + j/2, held in bank
+  2((np + g) mod 4) + j/2. Columns 0 and 1 read only even banks and columns 2 and 3 only
+  odd banks, one bank for each K-group, so the eight banks are all different.
+- A load or store row sends its even chunks to even banks and its odd chunks to odd banks,
+  rotated by the row number within each half.
+- For block kb, K-groups 0 and 1 use chunk 2kb of A row m and K-groups 2 and 3 use chunk
+  2kb + 1. They sit in bank pair (kb + m) mod 4, that is banks 2((kb + m) mod 4) and
+  2((kb + m) mod 4) + 1. The A-row register keeps the raw bank words, and each column's A
+  select picks the pair directly, so A needs no unskew.
+- Accumulator bank 0 serves columns 0 and 1 and the even chunks. Bank 1 serves columns 2
+  and 3 and the odd chunks.
+
+Each rotation is therefore a 4:1 mux of 64-bit words among the four banks of one parity.
+Only the A broadcast (64 bits in each direction) and control cross the middle of the die.
+With two columns the B chunk's parity would alternate with np and B would cross the
+middle, which this floorplan does not provide for.
+
+
+Pipeline
+========
+
+DOT walk
+--------
+
+The sequencer walks a DOT as follows. For each A row m = 0 to 15 there is one A-fetch
+cycle, in which all eight banks read word 16 src_a + m into the A-row register. Then for
+each pass np = 0 to 3 and K block kb = 0 to 3 (kb innermost) there is one B cycle, in
+which bank b reads word::
+
+    16 src_b + 4 kb + ((b/2 - np) mod 4)
+
+A DOT therefore takes 16 x (1 + 64/COLUMNS) = 272 bank cycles at four columns (528 at
+two). A tile multiply keeps the banks busy in every cycle, so the sustained rate is one
+DOT every 272 cycles.
+
+Stages
+------
+
+An access made at edge x (the banks take its S0 address at x) moves one stage at each
+edge. The table gives the edge at which each stage's registers load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 66
+
+   * - stage
+     - edge
+     - work
+   * - S0
+     - x-1
+     - The sequencer registers bank addresses, enables and the rotate amount in the S0
+       access register. The first access of a STORE, ZERO or DOT skips S0 and is decoded
+       straight from the issue register. A LOAD's write access is set up in S0 from the
+       tags of its row in the south input register.
+   * - S1
+     - x+1
+     - Banks read at x. The read data is captured in the bank data register beside each
+       bank.
+   * - S2
+     - x+2
+     - In each half the B rotation fills each column's B operand register, and each
+       column's A register takes its A select from the A-row register. Each byte is
+       registered with its ninth (sign) bit already extended by op_sign_a or op_sign_b,
+       144 bits for each operand and column, so no sign flag fans out into the grid. A
+       fetch access loads the A-row register instead.
+   * - S3
+     - x+3
+     - Four exact 17-bit products per cell.
+   * - S4
+     - x+4
+     - Cell sum of the four products (19 bits).
+   * - S5
+     - x+5
+     - Column reduce of the four K-groups (21 bits).
+   * - S6
+     - x+6
+     - Accumulate. The forward select takes the accumulator word for kb = 0, or the
+       column's running sum for kb = 1 to 3, and adds the reduce result in one cycle
+       (32 bits).
+   * - S7
+     - x+7
+     - Write-back to both accumulator banks, once per pass, for the kb = 3 item.
+
+The accumulator word of a pass (index 64a + 4m + np in both banks) is read at the edge at
+which its kb = 0 item leaves the bank data registers (x+2). The word's zero flag is taken
+with the read and applied when the word enters the accumulator word register at x+3, which
+holds it until S6. The last kb = 0 item of a DOT is its fourth access from the end, so all
+accumulator reads of a DOT are made by the DOT's last tile-bank read and the read port is
+free for the next operation. The single-cycle loop of S6 (forward select and 32-bit add)
+is one of the paths that set the clock.
+
+Load and store paths
+--------------------
+
+A load row that transfers at edge a is captured in the south input register at a. At a+1
+its write access is set up in S0 and the row moves to the load register beside the banks.
+It passes the write rotation and is written at a+2. A register tile row is written to all
+eight banks at once. An accumulator row is written 128 bits a cycle, word np at edge
+a+2+np in both banks. Its data comes from the write rotation outputs of tile banks 0 and
+1, rotated by minus np, so accumulator bank 0 takes chunk 2np and bank 1 chunk 2np+1. An
+accumulator LOAD therefore takes one row in four cycles, and its last write is five edges
+after its 16th row transfers.
+
+A register tile row read at edge x is in the bank data registers at x+1. It passes the
+read rotation that also feeds the B operands and is in the south output register at x+2.
+An accumulator row takes four reads of both banks (np = 0 to 3). The first three words wait
+in three assembly registers, and the last word goes straight from the banks into the
+output register. Each word is masked by the zero flag taken with its read, on the same
+flag path as the DOT reads.
+
+Store latency
+-------------
+
+For a STORE registered at edge E, the first access is at E+1:
+
+- Register tile: reads at E+1 to E+16, row r in the output register from edge E+3+r.
+- Accumulator: row m read at E+4m+1 to E+4m+4, and in the output register from edge
+  E+4m+5.
+
+The first row is thus on the pins 3 cycles (register tile) or 5 cycles (accumulator)
+after the STORE is registered. The rule a neighbour may rely on is the bound of 5 cycles
+for both kinds of tile. The condition on st_ready under which it holds is stated in the
+Interface description. Two paths carry this bound: issue register to bank address, and
+accumulator bank to the south output register.
+
+
+Issue and sequencing
+====================
+
+The issue register holds the current operation. op_ready is a flop, and its next state
+uses op_valid at the pin, so that one free slot never takes two operations. An operation
+registered at edge E makes its first bank access at edge E+1. The first access is decoded
+from the issue register, and every later one is set up in S0 one edge before it is made.
+
+op_ready rises once every access of the current operation is made or waits in S0, or when
+a single-access operation (accumulator ZERO) waits with S0 empty. Without a stall the last
+access enters S0 at L-1 and is made at L, so the next operation is registered at L and
+makes its first access at L+1, with no gap. op_ready stays high after an accumulator ZERO
+is registered, and a DOT behind it is registered one cycle later.
+
+.. list-table:: Edge L of the last bank access, for an operation registered at edge E
+   :header-rows: 1
+   :widths: 20 40
+
+   * - operation
+     - L
+   * - LOAD, register tile
+     - two edges after its 16th row transfers
+   * - LOAD, accumulator
+     - five edges after its 16th row transfers
+   * - STORE
+     - E+16 (accumulator E+64)
+   * - ZERO
+     - E+16 (accumulator E+1)
+   * - DOT
+     - E+272
+   * - illegal operation
+     - E+1 (no access, one issue cycle)
+
+A LOAD's accesses come from its rows. Its last access enters S0 one edge after its 16th
+row transfers (four edges for an accumulator), early enough to raise op_ready with no gap.
+
+An illegal operation never enters the issue register. It takes a completion entry that is
+already marked done with cmp_error set, and op_ready stays high. ERR_OP counts it one
+cycle later from a registered flag, to keep the count off the issue input path.
+
+op_ready is also held low while:
+
+a. No completion queue entry would be free after the edge.
+b. MODE.enable as seen by the core is 0.
+c. The core logic is in reset.
+
+A store stall does not lower op_ready (see Hazards). When none of a to c applies and
+op_valid is high, the next operation is registered at edge L. This is the no-bubble rule,
+and it makes consecutive DOTs register 272 cycles apart.
+
+
+Hazards
+=======
+
+Operations reach the banks one at a time, in issue order, and each operation sees the
+complete effect of the earlier ones. No operation waits for a dependence. The first access
+of a dependent operation is in the cycle after its producer's last access, as for an
+independent one. Pipeline order makes this safe:
+
+- A LOAD's last write is at edge L and the next operation's first read at L+1.
+- A DOT's accumulator reads are done by its last tile-bank read (see Stages).
+- A DOT's write-backs trail its reads by seven edges. A following STORE reads word
+  4m + np at its access 4m + np + 1, and a following DOT reads it in pass (m, np), so
+  word 63, which is written last, is read last, tens of cycles after its write-back.
+- An accumulator ZERO cancels that accumulator's write-backs stage by stage. Every item of
+  that accumulator between the bank outputs and S6 loses its write-back at the ZERO's
+  access, so DOT then ZERO of one accumulator leaves zeros. A cancelled DOT still
+  completes at its last item's S7. Write-backs into the other accumulator go on.
+- An accumulator LOAD holds ld_ready low until all earlier DOT write-backs have drained,
+  because its rows may arrive in any order and both use the write port. This is a
+  write-after-write wait, not a dependence.
+- A LOAD holds ld_ready low while any row of an earlier STORE is still in the store path,
+  so a LOAD does not run during a store stall.
+
+While a store stall holds the front end (below), no operation makes a bank access, but
+op_ready is not lowered. Once the current operation's last access waits in S0, one more
+operation can be registered. Its first access moves into S0 if S0 is empty, and otherwise
+it waits in the issue register with op_ready low behind it. So at most one access waits in
+S0 and one operation in the issue register. The earlier operation loses nothing, because
+the issue register is overwritten only after that operation's last access is in S0.
+
+
+Store skid and stall
+====================
+
+The store port ends in the output register O (st_valid, st_tile, st_row and st_data) and
+one skid row S behind it. st_ready at the pin goes to a registered copy (ready_seen) and
+to the st_valid flop, and to nothing else. The 520 payload flops use only registered
+information. At each edge, in priority order:
+
+1. Swap. If S holds a refused row (skid_valid and not ready_seen), O takes S and S takes
+   O (skid_valid takes st_valid). st_valid is set.
+2. Advance. Otherwise, if a new row arrives from the store pipeline, O takes it and S
+   takes O (skid_valid takes st_valid). st_valid is set.
+3. Hold. Otherwise O keeps its row, skid_valid is cleared, and st_valid becomes st_valid
+   and not st_ready.
+
+After a swap or an advance, S holds the row that O showed in the cycle before, and
+ready_seen says whether that row was taken, so a refused row returns to O from S. A
+refused single row simply stays in O with st_valid high.
+
+The stall is the swap condition, one cycle after st_ready falls. While it holds, the
+sequencer, all tile-bank accesses and accumulator reads, the bank data registers, the
+zero-flag updates and the store-path stages ahead of O keep their state. The only move is
+a waiting first access, which may enter an empty S0. This holds back the next operation's
+first access, flag update and bank data capture until the STORE's rows are safe. The grid
+stages after S2 and the accumulator write-backs keep running with a bubble. The banks keep
+their read data while they are not read, so the held bank data registers and bank outputs
+stay intact.
+
+
+Completion credits
+==================
+
+Completions return in issue order, one for each operation, through a queue of four
+entries and the completion output flops, which hold a fifth completion. An entry is
+reserved at the edge that registers an operation, legal or not. It is marked done when the
+operation finishes, and it moves into the output flops once it is at the head of the queue
+and the flops are empty or transferring. op_ready is raised only if a queue entry is free
+after the edge, so at most four completions wait in the queue and a fifth can be on
+cmp_valid. STATUS counts the entries in use, queue and output flops together, from 0 to 5.
+cmp_ready drives the hold enable of the output flops and the pop of the queue directly.
+
+An entry is marked done:
+
+- For a LOAD, at its last bank write.
+- For a STORE, one cycle after its 16th row transfers at the store port. Transfers are
+  counted from registered copies of st_valid and st_ready, so st_ready reaches only two
+  flops.
+- For a ZERO, at its last write (an accumulator ZERO when its flags are set).
+- For a DOT, at the S7 of its last item, whether or not a ZERO cancelled its write-backs.
+- For an illegal operation, when it is registered. Its completion still leaves behind all
+  earlier ones.
+
+
+LOAD end and faulty rows
+========================
+
+A LOAD counts accepted transfers and ends after 16, whatever their tags, so a
+faulty row cannot hang the unit. For each transfer:
+
+- If ld_tile differs from op_tile, the row is dropped (nothing is written) and ERR_TAG
+  counts it. A dropped row does not count as a write of its ld_row.
+- If ld_row was already written by this LOAD, the row is written again, the last write
+  wins and ERR_REPEAT counts it.
+- Otherwise the row is written.
+
+A LOAD with any dropped or repeated transfer completes with cmp_error set. Rows that the
+LOAD never wrote keep their previous contents, and an accumulator word keeps its zero flag
+if it was not written. Rows may arrive in any order for both kinds of tile. The port-level
+rules for ld_ready are in the Interface description.
+
+
+Registers
+=========
+
+The register file lives in the configuration domain (``cfg_clk``). reg_addr is a byte
+address, and the registers sit on multiples of 4. An address with bits [1:0] not zero, or
+not in the table, is unmapped. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 12 8 10 60
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - MODE
+     - RW
+     - 0x0000_0001
+     - [0] enable. At 1 the unit takes operations.
+   * - 0x04
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] busy (a completion entry is in use), [1] core_reset (core logic in reset),
+       [2] enable as seen by the core, [6:4] completion entries in use (0 to 5)
+   * - 0x08
+     - ERR_OP
+     - RO
+     - 0x0000_0000
+     - [15:0] illegal operations
+   * - 0x0C
+     - ERR_TAG
+     - RO
+     - 0x0000_0000
+     - [15:0] load rows dropped for a wrong tile tag
+   * - 0x10
+     - ERR_REPEAT
+     - RO
+     - 0x0000_0000
+     - [15:0] repeated load rows
+   * - 0x14
+     - INFO
+     - RO
+     - 0x0000_0284
+     - [3:0] COLUMNS (4), [7:4] register tiles (8), [11:8] accumulators (2)
+
+A write to a read-only or unmapped address is acknowledged and ignored. A read of an
+unmapped address returns 0.
+
+The error counts live in the core domain. They saturate at 0xFFFF and are cleared only by
+a core reset. STATUS and the three counts reach the configuration domain through a copy
+loop that never stops. The configuration side toggles a request, which crosses into
+``clk`` through a synchronizer. The core side then captures STATUS and the counts into a
+hold register and toggles an acknowledge, which crosses back. On the synchronized
+acknowledge the configuration side copies the hold register into its shadow and toggles
+the request again. A read returns the shadow at once, so it never sees a half-updated
+count.
+
+In the worst case a change in the core just misses a capture. It then waits for the
+acknowledge of that round to reach ``cfg_clk`` and for one more round (request into
+``clk``, acknowledge into ``cfg_clk``). Each of these crossings takes up to three edges of
+its destination clock, or four when the first synchronizer stage samples late. A change is
+therefore seen by any read that starts at least 4 ``clk`` cycles plus 8 ``cfg_clk``
+cycles (44 ns) after it. A configuration reset clears the shadow, and until the first
+copy lands STATUS (apart from core_reset) and the counts read 0.
+
+STATUS.core_reset comes from a separate synchronizer of the core's reset state, and reads
+complete while it is set. A read in the first ``cfg_clk`` cycle after it sets can still
+return the old shadow. From then on the shadow is held at no counts, nothing busy or in
+use, and the enable of MODE itself, until the first copy after the core leaves reset.
+While it is held, STATUS reads
+0x0000_0006 (0x0000_0002 while MODE.enable is 0) and the counts read 0. A core reset
+shorter than one ``cfg_clk`` cycle may not show in STATUS.core_reset at all.
+
+MODE.enable reaches the core through a two-flop synchronizer and is used only between
+operations, as hold (b) on op_ready. A running operation always finishes.
+
+
+Clock domains and crossings
+===========================
+
+``clk`` (909 ps) and ``cfg_clk`` (5 ns) are asynchronous. Each crossing goes through
+``tmu_sync`` (two flops, no reset) or is held data qualified by a synchronized toggle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 40
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - rst_n
+     - pin
+     - ``clk``
+     - reset synchronizer
+   * - cfg_rst_n
+     - pin
+     - ``cfg_clk``
+     - reset synchronizer
+   * - MODE.enable
+     - ``cfg_clk``
+     - ``clk``
+     - synchronizer, used only between operations
+   * - copy request toggle
+     - ``cfg_clk``
+     - ``clk``
+     - synchronizer
+   * - copy acknowledge toggle
+     - ``clk``
+     - ``cfg_clk``
+     - synchronizer
+   * - STATUS and counts (hold register to shadow)
+     - ``clk``
+     - ``cfg_clk``
+     - held data, loaded only on the synchronized acknowledge
+   * - core reset state
+     - ``clk``
+     - ``cfg_clk``
+     - synchronizer
+
+Each crossing path is bounded by a maximum delay of 909 ps, and each reset pin to the first
+stage of its synchronizer by 450 ps. None of them has a hold check. The hold register is
+stable for at least one ``cfg_clk`` cycle before the shadow loads it, so the bound leaves
+a wide margin.
+
+
+Resets
+======
+
+Each reset pin passes through a two-flop synchronizer in its domain. ASAP7 scan flops
+have no asynchronous reset, so all flops use synchronous reset and the clocks must run
+during reset. The synchronized reset clears the handshake output flops (op_ready,
+ld_ready, st_valid and cmp_valid in ``clk``, reg_ack in ``cfg_clk``) directly. The logic
+behind them is reset one cycle later through one more flop stage, and it is released one
+cycle after the handshake flops' reset releases. The handshake flops stay low until that
+logic is out of reset. So a port never accepts a transfer while the logic behind it is in
+reset, and each output is a plain flop output, timed with no exception. A transfer that
+completes in the synchronizer's delay after the pin falls is accepted and then aborted
+with everything else. The exact port window is in the Interface description.
+
+Core reset alone
+   The current operation is aborted. The issue, load, store and completion paths are
+   emptied, with no completion for the operations in them. Zero flags and error counts are
+   cleared. op_ready and ld_ready stay low until the reset ends. cmp_id, cmp_error,
+   st_tile and st_row are reset to 0, and st_data is not reset. Tile and accumulator
+   contents are undefined afterwards, so a tile must be loaded or zeroed before it is
+   used. The register port keeps working, with STATUS.core_reset set and the counts
+   reading 0. A MODE write during the reset takes effect in the core once the reset ends.
+
+Configuration reset alone
+   The register port returns to its reset values. MODE reads 1 again, the shadow and
+   reg_rdata are cleared and the copy loop starts over. Operations in the core run on
+   undisturbed. If MODE.enable was 0, the core sees 1 within the synchronizer delay and
+   takes operations again.
+
+
+Clock gating and scan
+=====================
+
+Clock gates are the kit's ICG behind ``tmu_clock_gate``, with the test enable on
+``scan_en``. The RTL has 40 gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10
+
+   * - group
+     - gates
+   * - south input register and load register beside the banks
+     - 2
+   * - bank data registers, one per bank
+     - 8
+   * - A-row register
+     - 1
+   * - A and B operand registers, one per column
+     - 4
+   * - product, cell sum, reduce and accumulate registers, one each per column
+     - 16
+   * - accumulator word register
+     - 1
+   * - store assembly registers, one per word
+     - 3
+   * - store output register and skid row
+     - 2
+   * - status hold register (core side)
+     - 1
+   * - status shadow and reg_rdata
+     - 2
+
+Each gate has a functional enable. A gate whose
+enable is tied high would leave its registers untimed in the flow's timer. The macros'
+clock pins are not gated, because the macro enables stop them.
+
+All flops become scan flops after synthesis. There are 16 chains, 0 to 14 on ``clk``
+and 15 on ``cfg_clk``, each of at most about 600 flops and one clock. They are stitched in
+placement order. No chain ends on a synchronizer's first stage. ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL, and ``scan_out`` is tied
+low until insertion. In shift mode both clocks run at 10 ns (100 MHz).
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The plan sized the core from an estimate of the cell count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14
+
+   * - item
+     - area (um^2)
+   * - 8 tile banks, 16.72 x 21.6 um
+     - 2,889
+   * - 2 accumulator banks, 8.36 x 33.6 um
+     - 562
+   * - about 50,000 standard cells at 0.13 um^2 (estimate)
+     - 6,500
+   * - total
+     - about 9,950
+
+At 46% utilization that core needs about 21,600 um^2, which at 1.6:1 is 186 x 116 um,
+with the long edge on the south. The band and channel widths below are derived for this
+outline and kept for reference.
+
+First trial synthesis replaced the estimate. It ran on the RTL before two later timing
+fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - first trial synthesis
+     - result
+   * - cells, flat
+     - 60,137
+   * - flops, flat
+     - 6,847
+   * - clock gates, flat
+     - 40
+   * - SLVT share of cells, flat
+     - 22%
+   * - cells, hierarchical
+     - 64,567
+   * - 16 dot cells, hierarchical
+     - 41,712 (2,607 each)
+
+First trial placement gave a core of 201.4 x 125.8 um at 46% utilization and 1.6:1.
+
+COLUMNS may move within 2 to 4 (a divisor of 16), and the DOT cycle count follows it.
+Halving the grid and the reduce for ``COLUMNS = 2`` gives an estimate of about 39,000
+cells. We keep four columns, because 60,137 is nearer the planned 50,000 than the
+two-column estimate is. The outline is fixed at RTL freeze.
+
+Halves and bands
+----------------
+
+The west half holds the even banks, the even lanes, grid columns 0 and 1 and accumulator
+bank 0, and the east half the odd ones. The bands from south to north are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 40 40
+
+   * - band
+     - height (um)
+     - contents
+     - set by
+   * - I/O
+     - 6
+     - load input, store output and skid registers (about 1,560 flops) in pin order
+     - about 570 um^2 of flops along 186 um at 50% density
+   * - write rotation
+     - 15
+     - load register (512 flops) and the write rotation
+     - about 512 wires across each half's midline at 35 usable horizontal tracks per um
+   * - bank
+     - 26
+     - eight tile banks with halos, channels between mirrored pairs
+     - bank height 21.6 um plus halos
+   * - read rotation
+     - 15
+     - read rotation and the accumulator store assembly registers
+     - as the write rotation
+   * - operand
+     - 10
+     - A-row register, each column's A select and B operand register, with the issue port and
+       sequencer at the west end
+     - about 1,500 flops, and 128 A broadcast wires across the middle
+   * - grid and accumulate
+     - 44
+     - four K-group rows of each column, reduce and accumulate, both accumulator banks,
+       register block and synchronizers at the east edge
+     - the remaining cells, and the 33.6 um accumulator banks
+
+Band heights follow the wires rather than the cells. Each half's rotation crosses the
+half's midline with about 256 bits in each direction. Over a bank only M6 runs horizontally,
+with about 290 usable tracks in a bank's height, so neither rotation can cross over the
+banks and each gets a separate band in the cell rows. The global route congestion report
+of each placement run checks this.
+
+Each accumulator bank stands upright at the south edge of the grid and accumulate band,
+between its half's two columns. Its last store word goes from the bank to the output
+register in one cycle over about 70 um, so it sits as close to its south lanes as the
+accumulate logic allows.
+
+Bank band
+---------
+
+Eight banks take 133.8 um of the 186 um width. The banks are mirrored in pairs so that two
+pin edges face each other across one shared channel, four channels in all. A channel holds
+the bank data registers, address and enable flops of two banks (2 x 73 scan flops), two
+clock gates, up to about 220 hold cells and the taps. That is about 68 um^2, or a little
+over 6 um of rows beside a 21.6 um bank at 50% density. With 2 um halos on the pin edges a
+channel is about 10 um wide, and four channels take 40 um. The remaining 12 um covers 1 um
+halos on the other bank edges and the gap at the midline. The halos are set in the
+floorplan script and held by the floorplan check.
+
+Pins
+----
+
+The 1,044 south pins are on M5 at a pitch of three tracks (0.144 um), about 150 um
+centred on the edge. Their order is in the Interface description. The roughly 1,560 load,
+store and skid flops sit within a few microns of their pins. The issue, completion and
+scan pins are on the west edge next to the sequencer, the register port with cfg_clk and
+cfg_rst_n on the east edge, and clk and rst_n at the middle of the north edge. West and
+east pins are on M4.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails along the rows, straps on M5 to M7 as the ASAP7 grid needs
+them, and top straps on M8 and M9. The block's supply pins are its M9 straps. Each macro
+gets M5 straps over its M4 supply pins. Signals route on M1 to M7. Static IR drop must stay
+within 2% per rail, counting 3 mW for each tile bank and 4 mW for each accumulator bank.
+
+
+Clock tree
+==========
+
+The ``clk`` tree has its root at the clk pin in the middle of the north edge. Its trunk
+runs south along the midline between the halves, with branches into each band of each
+half. The south I/O band is farthest from the root and gets a separate balanced branch in each
+half, because the port budgets count from the mean clock arrival at the port
+registers. The ``cfg_clk`` tree is small and starts at its east-edge pin, next to the
+register block.
+
+The macros' clock pins are hung on the register tree, next to the channel flops that drive
+their inputs, rather than on a separate macro tree. A separate tree would clock the banks
+well before or after those flops, and the hold cells on the bank inputs would grow with
+the difference. The flow takes the macro clock pins off the tree builder's macro grouping
+and connects them to the register tree after it is built. Each clock gate sits at the
+head of its group's branch, at the centre of the group. Clock wires are estimated with M5
+parasitics and routed on M5 to M7.
+
+Insertion delay and skew targets are set from the first tree and held at later runs. The
+port budgets below carry 15 ps for the spread of port register arrivals around their mean,
+and that allowance is checked against the first tree. The sign-off limits on clock pin
+slew (60 ps at the typical corner) and on the port register spread apply from the start.
+
+
+Budgets
+=======
+
+Timing
+------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 25 ps uncertainty
+on ``clk`` and 150 ps on ``cfg_clk``. Hold is checked at SS and FF with 8 ps uncertainty.
+The macro views are typical only, so they carry a 10% derate, which makes a bank's clock
+to output 240 ps and its setup and hold 55 ps each.
+
+A flop-to-flop stage has about 745 ps of logic and wire (LVT scan flops at SS):
+
+================================================  ===========
+item                                              ps
+================================================  ===========
+period                                            909
+uncertainty                                       -25
+scan flop clock to output                         -67
+scan flop setup                                   -24
+5% derate on clock to output, logic and wire      -41
+derate on the unshared clock path                 -7
+logic and wire                                    about 745
+================================================  ===========
+
+The south ports have 590 ps outside the block in each direction:
+
+================================================  ===========  ===========
+item                                              in (ps)      out (ps)
+================================================  ===========  ===========
+period                                            909          909
+outside the block                                 -590         -590
+uncertainty                                       -25          -25
+scan flop setup or clock to output                -24          -67
+5% derate on the path                             -13          -12
+port register spread around the mean arrival      -15          -15
+load at the pin, not yet set by integration                    -30
+pin to flop, or flop to pin                       about 240    about 170
+================================================  ===========  ===========
+
+The west ports have 410 ps outside the block, which leaves about 420 ps from pin to flop.
+That is enough for the decode of op_valid, op_code and op_tile into op_ready, the issue
+register and the completion queue, and for cmp_ready through the queue's pop into
+op_ready. The register port has 2.5 ns of its 5 ns period outside.
+
+At the first trial placement the worst setup slack at SS, with scan flops and clock gates
+in, must be no worse than -45 ps (5% of the period). Long paths are fixed in the RTL
+until it is. The paths to watch are the S6 accumulate loop with the A broadcast fanout,
+the issue register to the bank addresses, the accumulator bank to the south output
+register, and the south pins to and from their flops.
+
+Hold
+----
+
+A macro input needs 55 ps of hold at FF (50 ps plus the 10% derate), and the 8 ps
+uncertainty comes on top. A scan flop 2 um from a bank's address pin arrives at about
+33 ps at FF, about 30 ps short. The address, enable and nearby data pins need delay
+cells, budgeted at up to about 880 in the bank channels (about 110 per bank). They are
+counted in the plan's 50,000-cell estimate and in the channel widths above. Data pins
+behind the write rotation carry more logic and need fewer.
+
+Area, power and Vt
+------------------
+
+The plan allowed about 50,000 cells with the hold cells and clock gates in it, and first
+trial synthesis gave 60,137 (see Outline). The core is sized at 46% utilization. Static
+IR drop stays within 2% per rail. LVT cells are unrestricted and SLVT is at most 32% of
+the cells of the final netlist. The flops and clock buffers are LVT.
+
+
+Verification
+============
+
+The reference model of the operation set comes from this document, and the RTL follows
+it. The testbench is written from this document and the Interface description,
+independently of the RTL. It checks each store row, completion and register read
+against the model. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70
+
+   * - run
+     - covers
+   * - directed
+     - every tile loaded and stored, rows of -128, 127 and 255, all four sign pairs of
+       DOT on random and extreme bytes, a DOT with one tile as A and B, accumulation
+       across the wrap points, DOT then STORE of the same and of the other accumulator,
+       ZERO then STORE, ZERO, DOT, STORE and DOT, ZERO, STORE of each accumulator, and
+       dependent pairs back to back (LOAD then DOT or STORE, DOT then LOAD of its
+       accumulator)
+   * - random (seeds 1 and 2)
+     - random legal operation streams with random back-pressure on ld_valid, st_ready,
+       cmp_ready and op_valid
+   * - errors
+     - illegal operations of every code, DOTs into register tiles, load rows offered
+       while no LOAD is current, wrong-tag and repeated rows (last row included), zero
+       flags kept for words a LOAD skips, cmp_error, the error counts read through the
+       register port during traffic, ERR_OP saturation
+   * - stalls
+     - STORE then DOT, ZERO or LOAD with one of rows 12 to 15 refused for 1 or 4 cycles,
+       a receiver that answers st_valid with a one-cycle st_ready in the next cycle,
+       cmp_ready held low over eight operations (short ZEROs and an illegal one among
+       them) until all five entries are in use, back-to-back LOADs with the next tile's
+       rows offered early, op_valid held high while busy, random st_ready
+   * - core_reset
+     - five core resets in random traffic with operations presented from the first cycle
+       after each, and a long reset during which STATUS.core_reset and ERR_OP are read
+   * - cfg_reset
+     - three configuration resets under traffic and register reads with a read presented
+       in the first cycle after each, MODE.enable restored by the reset, DOTs running on
+       through it
+   * - registers
+     - reset values, the map, unmapped and misaligned addresses, writes to read-only
+       addresses, MODE.enable before and during a DOT, STATUS.busy and entries in use
+       with completions held, back-to-back requests
+   * - workload
+     - three rounds of eight back-to-back dependent DOTs between loads and stores,
+       printing ``FIGURE tdp_cycles N`` (the largest DOT spacing, 272) and giving the
+       activity for power
+
+Assertions run in all runs:
+
+- the store latency bound on each STORE while st_ready is high (4 cycles for a register
+  tile and 5 for an accumulator)
+- the no-bubble rule on each back-to-back pair that no hold excuses
+- the reset window of each port
+- each row and completion transferring exactly once, st_valid kept high after a refused
+  row, and a refused completion held unchanged
+- no operation registered while five completions are outstanding or MODE.enable is 0
+
+The project's own scripts cover what sign-off does not: scan shift through all chains, a
+four-state Icarus run in which no control output is unknown after reset, the SLVT share
+of the final netlist, and the floorplan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
