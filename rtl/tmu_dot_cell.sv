@@ -26,8 +26,25 @@ module tmu_dot_cell (
   end
 
   // CELL SUM
+  // The four products are first compressed to a sum word and a carry word, so the stage holds one carry-propagate
+  // add instead of three. The words wrap at 19 bits, which holds the exact sum.
+  logic [18:0] addend [4];
+  logic [18:0] first_sum;
+  logic [18:0] first_carry;
+  logic [18:0] second_sum;
+  logic [18:0] second_carry;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_addend
+    assign addend[lane] = 19'(product[lane]);
+  end
+
+  assign first_sum = addend[0] ^ addend[1] ^ addend[2];
+  assign first_carry = ((addend[0] & addend[1]) | (addend[0] & addend[2]) | (addend[1] & addend[2])) << 1;
+  assign second_sum = first_sum ^ first_carry ^ addend[3];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & addend[3]) | (first_carry & addend[3])) << 1;
+
   always_ff @(posedge cell_clock) begin
-    cell_sum <= 19'(product[0]) + 19'(product[1]) + 19'(product[2]) + 19'(product[3]);
+    cell_sum <= second_sum + second_carry;
   end
 
 endmodule

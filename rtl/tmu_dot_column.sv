@@ -61,10 +61,25 @@ module tmu_dot_column (
   end
 
   // COLUMN REDUCE
+  // Compressed to sum and carry words first, as in the cell, so one carry-propagate add remains.
   logic signed [20:0] column_sum;
+  logic [20:0]        group_sum [4];
+  logic [20:0]        first_sum;
+  logic [20:0]        first_carry;
+  logic [20:0]        second_sum;
+  logic [20:0]        second_carry;
+
+  for (genvar group = 0; group < 4; group++) begin : g_group_sum
+    assign group_sum[group] = 21'(cell_sum[group]);
+  end
+
+  assign first_sum = group_sum[0] ^ group_sum[1] ^ group_sum[2];
+  assign first_carry = ((group_sum[0] & group_sum[1]) | (group_sum[0] & group_sum[2]) | (group_sum[1] & group_sum[2])) << 1;
+  assign second_sum = first_sum ^ first_carry ^ group_sum[3];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & group_sum[3]) | (first_carry & group_sum[3])) << 1;
 
   always_ff @(posedge reduce_clock) begin
-    column_sum <= 21'(cell_sum[0]) + 21'(cell_sum[1]) + 21'(cell_sum[2]) + 21'(cell_sum[3]);
+    column_sum <= second_sum + second_carry;
   end
 
   // ACCUMULATE

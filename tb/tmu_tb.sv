@@ -308,6 +308,7 @@ module tmu_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_closed = 1'b0;
+  bit core_started = 1'b0;  // outputs are judged once the first core reset has closed the ports
   bit core_flush_due = 1'b0;
   int core_reset_left = 12;
   bit core_reset_model = 1'b1;
@@ -340,6 +341,7 @@ module tmu_tb;
   int cfg_low_edges = 0;
   int cfg_high_edges = 0;
   bit cfg_closed = 1'b0;
+  bit cfg_started = 1'b0;  // the same for the register port
   bit cfg_flush_due = 1'b0;
   int cfg_reset_left = 4;
   reg_request reg_queue [$];
@@ -467,6 +469,7 @@ module tmu_tb;
       core_reset_model = 1'b1;
       if (core_low_edges == 3) begin
         core_closed = 1'b1;
+        core_started = 1'b1;
         core_flush_due = 1'b1;
       end
     end else begin
@@ -486,6 +489,7 @@ module tmu_tb;
       cfg_low_edges++;
       if (cfg_low_edges == 3) begin
         cfg_closed = 1'b1;
+        cfg_started = 1'b1;
         cfg_flush_due = 1'b1;
       end
     end else begin
@@ -795,10 +799,11 @@ module tmu_tb;
     cmp_ready = !cmp_hold && chance(cmp_ready_pct);
 
     // transfers at the next rising edge
-    issue_transfer = op_valid && op_ready;
-    load_transfer = ld_valid && ld_ready;
-    store_transfer = st_valid && st_ready;
-    cmp_transfer = cmp_valid && cmp_ready;
+    // Flops start at random in netlist runs, so nothing is judged before the first reset has acted.
+    issue_transfer = core_started && op_valid && op_ready;
+    load_transfer = core_started && ld_valid && ld_ready;
+    store_transfer = core_started && st_valid && st_ready;
+    cmp_transfer = core_started && cmp_valid && cmp_ready;
 
     if (trace && (issue_transfer || load_transfer || store_transfer || cmp_transfer))
       $display("edge %0d:%s%s%s%s", next_edge,
@@ -925,7 +930,7 @@ module tmu_tb;
 
     // acknowledge
     present_next = 1'b0;
-    if (reg_ack && !cfg_closed) begin
+    if (reg_ack && !cfg_closed && cfg_started) begin
       if (reg_ack_last)
         fail("reg_ack high in two consecutive cycles");
       if (reg_active == null)
@@ -949,7 +954,7 @@ module tmu_tb;
       if (reg_wait > REG_ACK_LIMIT && cfg_low_edges == 0 && !cfg_closed)
         fail($sformatf("no reg_ack for the request to %0h", reg_active.addr));
     end
-    reg_ack_last = reg_ack && !cfg_closed;
+    reg_ack_last = reg_ack && !cfg_closed && cfg_started;
 
     // requester
     if (present_next) begin
