@@ -67,8 +67,14 @@ module tmu_accumulator (
       if (write_enable) begin
         zero_flag[write_address] <= 1'b0;
       end
+      // Each half is set with constant bounds. A variable part-select here becomes a shift by a negative
+      // offset in the Yosys netlist, and Verilator evaluates that shift wrongly for accumulator 9.
       if (zero_set) begin
-        zero_flag[64*zero_accumulator +: 64] <= '1;
+        if (zero_accumulator) begin
+          zero_flag[127:64] <= '1;
+        end else begin
+          zero_flag[63:0] <= '1;
+        end
       end
     end
   end

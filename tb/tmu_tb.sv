@@ -1284,6 +1284,7 @@ module tmu_tb;
     logic [3:0] tags [ROWS];
     logic [3:0] row_numbers [ROWS];
     logic [31:0] data;
+    int loads;
     steady_knobs();
     load_all();
     wait_idle();
@@ -1330,11 +1331,12 @@ module tmu_tb;
     load_tagged(4'd8, tags, row_numbers);
     store(4'd8);
 
-    // repeated rows: last one wins, rows never sent keep their contents
+    // repeated rows, row 0 among them: last one wins, rows never sent keep their contents
     for (int i = 0; i < ROWS; i++) begin
       tags[i] = 4'd4;
       row_numbers[i] = 4'(i);
     end
+    row_numbers[13] = 4'd0;
     row_numbers[14] = 4'd5;
     row_numbers[15] = 4'd5;
     load_tagged(4'd4, tags, row_numbers);
@@ -1362,7 +1364,7 @@ module tmu_tb;
     dot(4'd9, 3'd0, 3'd1, 1'b1, 1'b0);
     store(4'd9);
     wait_idle();
-    if (model.err_op != 36 || model.err_tag != 6 || model.err_repeat != 3)
+    if (model.err_op != 36 || model.err_tag != 6 || model.err_repeat != 4)
       fail($sformatf("error test bookkeeping: %0d %0d %0d", model.err_op, model.err_tag, model.err_repeat));
 
     // counts through the register port
@@ -1399,6 +1401,23 @@ module tmu_tb;
     wait_cycles(SHADOW_WAIT_CYCLES);
     read_expect(ADDR_ERR_OP, COUNT_LIMIT);
     read_expect(ADDR_ERR_TAG, model.err_tag);
+
+    // ERR_TAG saturates at 0xFFFF
+    for (int i = 0; i < ROWS; i++)
+      tags[i] = 4'd3;
+    loads = (COUNT_LIMIT - model.err_tag) / ROWS + 2;
+    for (int i = 0; i < loads; i++) begin
+      while (issue_queue.size() >= 4)
+        @(posedge clk);
+      load_tagged(4'd2, tags, row_numbers);
+    end
+    wait_idle();
+    if (model.err_tag != COUNT_LIMIT)
+      fail($sformatf("ERR_TAG model at %0d after saturation", model.err_tag));
+    wait_cycles(SHADOW_WAIT_CYCLES);
+    read_expect(ADDR_ERR_TAG, COUNT_LIMIT);
+    read_expect(ADDR_ERR_OP, COUNT_LIMIT);
+    read_expect(ADDR_ERR_REPEAT, model.err_repeat);
   endtask
 
   task automatic test_stalls();
