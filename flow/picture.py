@@ -1,7 +1,7 @@
 import pya
 
 # LAYOUT PICTURE
-# Drawn from the placed database's outline, macros, cells and pins (in um), about 1,600 pixels across.
+# Drawn from the placed database's outline, macros, cells and pins (in um), 800 pixels across, small enough to commit.
 colors = {
     "core": 0x404040,
     "macro": 0x4060c0,
@@ -37,5 +37,5 @@ for number, (kind, color) in enumerate(colors.items(), start=1):
 view.max_hier()
 view.zoom_fit()
 bounds = top.dbbox()
-width = 1600
+width = 800
 view.save_image(picture, width, int(width * bounds.height() / bounds.width()) + 20)

@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+Each row is one run of the flow from synthesis onwards, at SS (0.63 V, 100 C) with scan flops, clock
+gates, 5% OCV and the locked uncertainty in. Slack is read in the func mode with ideal clocks up to
+detailed placement and propagated clocks after the tree. Figures that rest on the SRAMs' typical-only
+views are estimates. A dash means the run did not reach that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - GR overflow
+     - DRC
+     - cell area (um2)
+   * - 1
+     - 2c4ba8e, flow before 5f58423
+     - detailed placement
+     - -0.2 (-109.9 before repair)
+     - -0.2
+     - `-`
+     - 0
+     - `-`
+     - 8,633
+   * - 2
+     - 3762553, 5f58423
+     - detailed placement
+     - -31.9
+     - -58.9
+     - `-`
+     - 0
+     - `-`
+     - 8,694
+
+Records:
+
+- `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
+- `run2_placement.rst`: placement after those fixes, and the cell-sum path.

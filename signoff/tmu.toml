@@ -1,0 +1,119 @@
+include = "signoff/tmu.limits.toml"
+design = "design.json"
+
+# A run of the flow in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/tmu.v"
+odb = "$build/flow/13_final.odb"
+gds = "$build/flow/13_final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_shift.sdc"]
+
+# PORTS
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]               # half the shift period
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.410]             # as the issue port beside them
+output_ns = [0.0, 0.410]
+
+# Functional budgets stay on in shift mode, where the port flops shift with the chains.
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"        # primary Vt, clocks and resets too
+load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "with scan_en high every flop takes its scan input, so the reset pins reach no register through D"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.mode_enable", "u_registers.request"]
+reason = "MODE.enable and the status request toggle, from cfg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot.acknowledge", "u_core_reset.logic_reset"]
+reason = "the status acknowledge toggle and the core reset state, from clk into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot.hold"]
+reason = "status hold register, changed only with the acknowledge toggle and copied once the synchronized acknowledge matches the request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement, so scan_out is tied low in the RTL"
+
+# SIZE
+# The specification plans about 50,000 cells, so synthesis may hold 1.5 times that.
+[[goal]]
+figure = "logic_cells"
+max = 75000
