@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
-THREADS ?= 4
+# Runs repeat exactly only at one thread count, so every stage uses the same.
+THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, so it is barred here: the platform overwrites the list.
@@ -15,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci-flow early check-floorplan clean FORCE
+.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -100,7 +101,7 @@ STAMP_FILES_report = $(FLOW)/8_place.odb flow/libraries.tcl flow/report_place.tc
 	constraints/tmu_func.sdc
 report: $(BUILD)/reports/place/summary.txt
 $(BUILD)/reports/place/summary.txt: $(BUILD)/stamps/report.sum
-	$(call run_stage,flow/report_place.tcl,9_report,INPUT=$(FLOW)/8_place.odb OUTPUT=$(FLOW)/9_global_route.odb REPORTS=$(BUILD)/reports/place)
+	$(call run_stage,flow/report_place.tcl,9_report,INPUT=$(FLOW)/8_place.odb OUTPUT=$(BUILD)/reports/place/trial_route.odb REPORTS=$(BUILD)/reports/place)
 	$(call run_stage,flow/geometry.tcl,9_geometry,INPUT=$(FLOW)/8_place.odb GEOMETRY=$(BUILD)/reports/place/geometry.tsv)
 	klayout -b -rd geometry=$(BUILD)/reports/place/geometry.tsv -rd picture=$(BUILD)/reports/place/layout.png -r flow/picture.py
 	cat $@
@@ -126,5 +127,30 @@ check-floorplan:
 early:
 	signoff run signoff/tmu.toml --early $(DATABASE) --out $(BUILD)/signoff/early
 
+# FUNCTION AND DOCUMENTS
+ci-function:
+	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+xprop:
+	scripts/check_xprop.sh
+
+docs:
+	for file in doc/*.rst; do python3 -m docutils --halt=warning $$file > /dev/null || exit 1; done
+
+# The test command of CI.
+ci: docs xprop ci-function ci-flow
+
+# SIGN-OFF
+# Every stage to GDS, the sign-off command on the result, then the project's own checks.
+# Each check runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	status=0; \
+	scripts/check_xprop.sh || status=1; \
+	python3 scripts/vt_share.py $(FLOW)/13_final.v || status=1; \
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(FLOW)/13_final.odb || status=1; \
+	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(FLOW) $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
+include flow/backend.mk
