@@ -148,9 +148,11 @@ signoff: final
 	scripts/check_xprop.sh || status=1; \
 	python3 scripts/vt_share.py $(FLOW)/13_final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(FLOW)/13_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
 	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(FLOW) $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
 include flow/backend.mk
+include flow/scan_check.mk

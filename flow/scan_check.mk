@@ -1,0 +1,8 @@
+# SCAN SHIFT CHECK
+# Flushes every chain of a netlist, or of an .odb's netlist, in Icarus with the chain list beside it.
+NETLIST ?= $(BUILD)/flow/13_final.v
+CHAINS ?= $(dir $(NETLIST))scan_chains.txt
+
+.PHONY: check-scan
+check-scan:
+	scripts/check_scan.sh $(NETLIST) $(CHAINS)
