@@ -37,8 +37,18 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - `-`
      - 8,694
+   * - 3
+     - 10317a0, a0d7f60
+     - clock tree (placement: WNS +0.3)
+     - -9.4
+     - -21.6
+     - +7.7 (FF)
+     - 0 (at placement)
+     - `-`
+     - 8,455 (placed)
 
 Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
 - `run2_placement.rst`: placement after those fixes, and the cell-sum path.
+- `run3_placement.rst`: placement with carry-save sums, and the clock tree.

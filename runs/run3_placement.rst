@@ -21,4 +21,22 @@ The run went on to the clock tree from this placement. The accumulator RTL chang
 synthesis (commit b74d135, the zero flags set with constant bounds), which is the same logic, so the
 placement was kept rather than synthesized again.
 
+Clock tree
+==========
+
+The tree (flow/cts.tcl, BUFx12 buffers, clock wires estimated on M5, the SRAMs' clock pins hung on the
+register tree after it was built) was repaired at the slow and fast corners with propagated clocks::
+
+   tree   setup_wns_ps -35.1  hold_wns_ps -69.3  hold_failing 2219
+   tree   slow insertion_min_ps 272.0 insertion_max_ps 451.8 insertion_mean_ps 332.3 skew_ps 179.8
+   repair hold_buffers 8376
+   repair setup_wns_ps -9.4  setup_tns_ps -21.6  hold_wns_ps 7.7  hold_slow_wns_ps 23.2
+
+Setup is close, but the tree is poor. The gated branches and the ungated one differ by up to 180 ps at
+SS, and hold repair added 8,376 buffers where the plan budgets about 880. In the back-end trial on the
+run 1 netlist, about 44% of the hold buffers ended at scan inputs, so chains that cross clock-gate
+groups cost most of them. The port registers are then likely to miss sign-off's port-skew limit. The
+fixes that follow from this are to stitch chains within one clock-gate group, and to balance the
+ungated branch without the delay buffers that the tree builder put at its root.
+
 Picture of this placement: ``run3_placed.png``.
