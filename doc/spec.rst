@@ -584,7 +584,9 @@ clock pins are not gated, because the macro enables stop them.
 
 All flops become scan flops after synthesis. There are 16 chains, 0 to 14 on ``clk``
 and 15 on ``cfg_clk``, each of at most about 600 flops and one clock. They are stitched in
-placement order. No chain ends on a synchronizer's first stage. ``scan_en``,
+placement order within clock-gate groups: a chain takes the flops of one gate from south to north
+before it moves to the next gate, because a scan hop between two gated branches sees their skew as a
+hold miss. No chain ends on a synchronizer's first stage. ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL, and ``scan_out`` is tied
 low until insertion. In shift mode both clocks run at 10 ns (100 MHz).
 

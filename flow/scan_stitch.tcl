@@ -71,21 +71,52 @@ proc serpentine {members} {
 }
 
 # CHAINS
-# Chains 0 to 14 split the clk flops into bands from south to north with equal counts, and chain 15 holds the
-# cfg_clk flops.
+# Chains 0 to 14 split the clk flops into equal counts, and chain 15 holds the cfg_clk flops.
 set chains {}
 set core_flops {}
 foreach inst [dict get $flops clk] {
   lappend core_flops [list [lindex [$inst getLocation] 1] $inst]
 }
-set core_flops [lsort -integer -index 0 $core_flops]
-set total [llength $core_flops]
-for {set chain 0} {$chain < 15} {incr chain} {
-  set band {}
-  foreach item [lrange $core_flops [expr {$chain * $total / 15}] [expr {($chain + 1) * $total / 15 - 1}]] {
-    lappend band [lindex $item 1]
+
+# CLOCK-GATE GROUPS
+# A scan hop between the branches of two clock gates sees their skew as a hold miss, and in the first tree
+# these hops took most of the hold buffers. So the clk flops are taken gate by gate, each gate's flops from
+# south to north and the gates in order of their mean height, and a chain leaves one gate only for the next.
+set members_of {}
+foreach item $core_flops {
+  set inst [lindex $item 1]
+  dict lappend members_of [[[$inst findITerm CLK] getNet] getName] $item
+}
+set groups {}
+dict for {clock_net members} $members_of {
+  set height 0
+  foreach item $members { incr height [lindex $item 0] }
+  lappend groups [list [expr {$height / [llength $members]}] $clock_net]
+}
+set ordered {}
+foreach group [lsort -integer -index 0 $groups] {
+  set clock_net [lindex $group 1]
+  foreach item [lsort -integer -index 0 [dict get $members_of $clock_net]] {
+    lappend ordered [list $clock_net [lindex $item 1]]
   }
-  lappend chains [serpentine $band]
+}
+puts "clk flops in [llength $groups] clock-gate groups"
+
+set total [llength $ordered]
+for {set chain 0} {$chain < 15} {incr chain} {
+  set order {}
+  set segment {}
+  set segment_net ""
+  foreach item [lrange $ordered [expr {$chain * $total / 15}] [expr {($chain + 1) * $total / 15 - 1}]] {
+    lassign $item clock_net inst
+    if {$clock_net ne $segment_net && [llength $segment] > 0} {
+      set order [concat $order [serpentine $segment]]
+      set segment {}
+    }
+    set segment_net $clock_net
+    lappend segment $inst
+  }
+  lappend chains [concat $order [serpentine $segment]]
 }
 lappend chains [serpentine [dict get $flops cfg_clk]]
 

@@ -46,9 +46,19 @@ views are estimates. A dash means the run did not reach that step.
      - 0 (at placement)
      - `-`
      - 8,455 (placed)
+   * - 4
+     - 10317a0, scan chains by clock-gate group
+     - clock tree
+     - -13.0
+     - -58.8
+     - +7.4 (FF)
+     - 0 (at placement)
+     - `-`
+     - as run 3
 
 Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
 - `run2_placement.rst`: placement after those fixes, and the cell-sum path.
 - `run3_placement.rst`: placement with carry-save sums, and the clock tree.
+- `run4_scan_groups.rst`: scan chains stitched by clock-gate group, a third fewer hold buffers.
