@@ -55,6 +55,15 @@ views are estimates. A dash means the run did not reach that step.
      - 0 (at placement)
      - `-`
      - as run 3
+   * - 5
+     - 10317a0, run 4 with -balance_levels
+     - clock tree
+     - -13.0
+     - -58.8
+     - +7.4 (FF)
+     - `-`
+     - `-`
+     - as run 3
 
 Records:
 
@@ -62,3 +71,4 @@ Records:
 - `run2_placement.rst`: placement after those fixes, and the cell-sum path.
 - `run3_placement.rst`: placement with carry-save sums, and the clock tree.
 - `run4_scan_groups.rst`: scan chains stitched by clock-gate group, a third fewer hold buffers.
+- `run5_tree_levels.rst`: an obsolete tree option, and where the tree's skew comes from.
