@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff clean FORCE
+.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -142,6 +142,15 @@ ci: docs xprop ci-function ci-flow
 
 # SIGN-OFF
 # Every stage to GDS, the sign-off command on the result, then the project's own checks.
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner, each corner in a session of its own.
+VIEWS := $(BUILD)/views
+views: $(FLOW)/13_final.odb
+	for process in SS TT FF; do \
+	  $(call run_stage,flow/views.tcl,14_views_$$process,INPUT=$< VIEWS=$(VIEWS) PROCESS=$$process) || exit 1; \
+	done
+	cp $(FLOW)/13_final.gds $(VIEWS)/tmu.gds
+
 # Each check runs even when an earlier one fails, and the target fails if any did.
 signoff: final
 	status=0; \

@@ -21,7 +21,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing models are written without the drivers, which a model would count into every arc.
+if {![info exists ::hand_off_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
