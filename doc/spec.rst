@@ -753,6 +753,20 @@ port budgets below carry 15 ps for the spread of port register arrivals around t
 and that allowance is checked against the first tree. The sign-off limits on clock pin
 slew (60 ps at the typical corner) and on the port register spread apply from the start.
 
+The first trees (runs 3 and 4, at SS) gave a mean insertion delay of 326 to 333 ps and 169 to
+180 ps between the earliest and the latest register. That spread misses the 15 ps allowance
+by far. The tree builder put the clock gates on its macro tree and the ungated registers on a
+register tree of their own and balanced the two apart, so the gated registers sit up to 170 ps
+after the ungated ones. The targets are therefore set as follows and are not yet met:
+
+================================================  ===========
+tree figure at SS                                 target
+================================================  ===========
+mean insertion delay                              350 ps at most
+spread of all ``clk`` registers                   60 ps at most
+spread of port registers around their mean        15 ps at most
+================================================  ===========
+
 
 Budgets
 =======
