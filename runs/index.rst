@@ -39,20 +39,20 @@ views are estimates. A dash means the run did not reach that step.
      - 8,694
    * - 3
      - 10317a0, a0d7f60
-     - clock tree (placement: WNS +0.3)
-     - -9.4
-     - -21.6
-     - +7.7 (FF)
-     - 0 (at placement)
+     - global route (placement: WNS +0.3)
+     - -20.2
+     - -177.5
+     - +9.7 (FF)
+     - 0
      - `-`
      - 8,455 (placed)
    * - 4
      - 10317a0, scan chains by clock-gate group
-     - clock tree
-     - -13.0
-     - -58.8
-     - +7.4 (FF)
-     - 0 (at placement)
+     - global route (detailed route stopped)
+     - -30.5
+     - -362.9
+     - +10.0 (FF)
+     - 0
      - `-`
      - as run 3
    * - 5

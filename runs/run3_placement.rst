@@ -39,4 +39,14 @@ groups cost most of them. The port registers are then likely to miss sign-off's 
 fixes that follow from this are to stitch chains within one clock-gate group, and to balance the
 ungated branch without the delay buffers that the tree builder put at its root.
 
+Global route
+============
+
+Global route after the tree had no overflow (1,422 of 79,744 gcells above 90%). Repair on the routed
+estimate::
+
+   route  setup_wns_ps -40.1  setup_tns_ps -2022.7  hold_wns_ps -5.9  setup_failing 143
+   repair hold_buffers 420
+   repair setup_wns_ps -20.2  setup_tns_ps -177.5  hold_wns_ps 9.7  setup_failing 30
+
 Picture of this placement: ``run3_placed.png``.

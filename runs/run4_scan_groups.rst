@@ -37,3 +37,8 @@ clock tree and its repair, against run 3:
 The chain order removed a third of the hold buffers. The rest follow from the 170 ps spread between the
 gated and ungated branches, which the tree builder did not balance, and still lie far above the 880 that
 the plan budgets. That is the next fix, in the tree rather than the chains.
+
+Global route after the tree had no overflow, and its repair left setup at -30.5 ps (TNS -362.9 ps, 47
+endpoints) and hold at +10.0 ps at FF with 178 more hold buffers. Detailed routing of run 4 was stopped
+a quarter of the way in, because run 3's detailed route was already running and the two together came
+within 11 GB of the machine's memory.
