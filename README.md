@@ -28,8 +28,8 @@ rests on the SRAMs' typical-only views is an estimate.
 | coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants`, CI |
 | size | about 50,000 cells, columns 2 to 4 | 59,412 cells, 4 columns | run 3 synthesis; column choice in run 1 |
-| clock | 909 ps | WNS +0.3 ps placed (ideal clock), -9.4 ps after the tree (estimate) | run 3 |
-| hold | no violation at FF | +7.7 ps after the tree, 8,376 hold buffers | run 3 |
+| clock | 909 ps | WNS +0.3 ps placed (ideal clock), -20.2 ps after global route and repair (estimate, not extracted) | run 3 |
+| hold | no violation at FF | +9.7 ps after global route; 8,376 hold buffers (run 3), 5,673 with chains by clock gate (run 4) | runs 3 and 4 |
 | outline | 46% start, 1.6:1, long edge south | core 200.93 x 125.55 um, 47.2% placed | run 3 |
 | SLVT share | at most 32% of the final netlist | 15.5% of the synthesized netlist; final netlist not yet | run 3 |
 | routing, DRC, LVS, IR drop (2%) | clean, within 2% | not yet measured | |
@@ -53,12 +53,14 @@ Closed:
   all sixteen chains, SLVT share, floorplan and scan targets. Each is seen to fail on a bad input.
 
 Open:
-- Run 3 is in the back end (clock tree done, routing in progress). There is no routed database, GDS or
-  full `signoff run` yet, so routing, DRC, LVS, power, IR drop, parasitic timing, gate-level
-  simulation, equivalence and crossings are unmeasured.
-- The clock tree has 180 ps of skew at SS and needed 8,376 hold buffers, against the 880 that the
-  plan budgets. Scan chains that cross clock-gate groups take a large share of them, and the port
-  registers are likely to miss the port-skew limit. The tree and the chain order need rework.
+- Run 3 reached global route with no overflow and is in detailed route. There is no routed database,
+  GDS or full `signoff run` yet, so routing, DRC, LVS, power, IR drop, extracted timing, gate-level
+  simulation, equivalence and crossings are unmeasured, and `make signoff` has not been run from a
+  clean checkout.
+- The clock tree spreads the registers over 170 to 180 ps at SS, because the tree builder puts the
+  clock gates on its macro tree and balances it apart from the ungated registers (run 5). Hold repair
+  then needs 5,673 buffers even with the chains stitched by clock gate (run 4), against the 880 that the
+  plan budgets, and the port registers are likely to miss the port-skew limit. The tree needs rework.
 - RTL freeze is not declared, so the outline is not yet fixed.
 - The locked size limit sets the planned size at 100,000 cells, twice the specification's 50,000. The
   configuration adds a goal of 75,000 synthesized cells (1.5 times 50,000) to hold the specification's
