@@ -2,7 +2,7 @@
 Run 3: placement with carry-save sums
 =====================================
 
-Commit 10317a0 (RTL) with the flow of 5f58423, at 8 threads. Synthesis gave 59,412 cells, 15.5% SLVT
+Commit 10317a0 (RTL) with the flow of 5f58423, at 8 threads. Synthesis gave 59,412 cells (59,402 standard cells and the ten macros), 15.5% SLVT
 on the synthesized netlist. After detailed placement there were 64,672 cells, 8,455 um2 of cell area
 and 47.2% utilization of a 200.93 x 125.55 um core. Global route had no overflow and 18.1% usage, M2
 the highest at 36.8%. Scan stitching made 15 chains of up to 460 clk flops and one of 79 cfg_clk
@@ -48,5 +48,15 @@ estimate::
    route  setup_wns_ps -40.1  setup_tns_ps -2022.7  hold_wns_ps -5.9  setup_failing 143
    repair hold_buffers 420
    repair setup_wns_ps -20.2  setup_tns_ps -177.5  hold_wns_ps 9.7  setup_failing 30
+
+Gate-level simulation
+=====================
+
+``signoff run --only size,gatesim -D build=build/run3`` on this run's synthesized netlist: size passed
+(56,544 logic cells, buffers and ties aside, 59,402 in all, 6,974 registers), and all nine bench runs
+passed on the netlist from three random starts and from all ones. The final-netlist half of gatesim
+failed only because the run had no final database yet::
+
+   error final/build files.odb: there is no file build/run3/flow/13_final.odb
 
 Picture of this placement: ``run3_placed.png``.

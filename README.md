@@ -27,7 +27,8 @@ rests on the SRAMs' typical-only views is an estimate.
 | dependent operations | no bubble | asserted on every back-to-back pair, pass | all nine bench runs |
 | coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants`, CI |
-| size | about 50,000 cells, columns 2 to 4 | 59,412 cells, 4 columns | run 3 synthesis; column choice in run 1 |
+| gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized netlist; final netlist not yet | run 3, `signoff --only gatesim` |
+| size | about 50,000 cells, columns 2 to 4 | 59,402 cells (56,544 without buffers and ties), 4 columns | run 3 synthesis, `signoff --only size`; column choice in run 1 |
 | clock | 909 ps | WNS +0.3 ps placed (ideal clock), -20.2 ps after global route and repair (estimate, not extracted) | run 3 |
 | hold | no violation at FF | +9.7 ps after global route; 8,376 hold buffers (run 3), 5,673 with chains by clock gate (run 4) | runs 3 and 4 |
 | outline | 46% start, 1.6:1, long edge south | core 200.93 x 125.55 um, 47.2% placed | run 3 |
