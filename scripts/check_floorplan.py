@@ -93,7 +93,9 @@ def main(path, legal):
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
     cells = [inst for inst in insts if not inst.getMaster().isBlock()]
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu / dbu
+    # Fill cells of a finished database carry no function and are left out of the utilization.
+    placed = [inst for inst in insts if inst.getMaster().getType() != "CORE_SPACER"]
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in placed) / dbu / dbu
     utilization = area / (width * height)
     print(f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}%")
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
