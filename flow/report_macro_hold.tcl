@@ -18,8 +18,9 @@ set_propagated_clock [all_clocks]
 # Each bank input needs about 55 ps of hold at FF, and the plan budgets delay cells in the bank channels for it.
 set channel [open $::env(OUTPUT) w]
 set worst {}
-foreach inst [get_cells -hierarchical *] {
-  if {![[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock]} continue
+foreach db_inst [[ord::get_db_block] getInsts] {
+  if {![[$db_inst getMaster] isBlock]} continue
+  set inst [get_cells [$db_inst getName]]
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if {[sta::is_clock $pin]} continue
     foreach corner {fast slow} {

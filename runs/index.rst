@@ -39,13 +39,13 @@ views are estimates. A dash means the run did not reach that step.
      - 8,694
    * - 3
      - 10317a0, a0d7f60
-     - global route (placement: WNS +0.3)
-     - -20.2
-     - -177.5
-     - +9.7 (FF)
+     - final database and GDS (placement: WNS +0.3)
+     - +11.3
      - 0
-     - `-`
-     - 8,455 (placed)
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 9,298
    * - 4
      - 10317a0, scan chains by clock-gate group
      - global route (detailed route stopped)
@@ -69,6 +69,6 @@ Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
 - `run2_placement.rst`: placement after those fixes, and the cell-sum path.
-- `run3_placement.rst`: placement with carry-save sums, and the clock tree.
+- `run3_placement.rst`: placement with carry-save sums, the clock tree, routing and the first sign-off checks on the routed block.
 - `run4_scan_groups.rst`: scan chains stitched by clock-gate group, a third fewer hold buffers.
 - `run5_tree_levels.rst`: an obsolete tree option, and where the tree's skew comes from.

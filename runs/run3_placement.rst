@@ -59,4 +59,50 @@ failed only because the run had no final database yet::
 
    error final/build files.odb: there is no file build/run3/flow/13_final.odb
 
+Detailed route and final views
+==============================
+
+Detailed route (8 threads) converged in five iterations, 12,451 violations after the first, then 1,052,
+450, 10 and 0. Timing on the extracted wires, read once for each corner::
+
+   route drc_markers 0
+   route setup_wns_ps 11.3   setup_tns_ps 0.0   setup_failing 0
+   route hold_wns_ps 1.2     hold_slow_wns_ps 6.1   hold_failing 0
+
+Setup gained 31 ps from the global-route estimate, as the extracted wires are shorter than the estimate
+(398,242 um in all). check_antennas found nothing, and the final stage wrote the database, DEF,
+netlist and GDS.
+
+Sign-off checks run on the routed block (``signoff run -D build=build/run3 --only ...``):
+
+=========================  ========  ==================================================================
+check                      verdict   note
+=========================  ========  ==================================================================
+placement                  pass      die 25,937 um2, core 25,227 um2, cell area 9,297.7 um2
+macros                     pass
+grid                       pass
+routing                    pass      no marker, open or short; 398,240 um of signal wire
+antenna                    N/A       the kit has no antenna rules
+slack                      pass      36 items, both modes, every corner; SRAM paths are estimates
+corners                    pass      one set of RC rules serves slow and fast
+parasitics                 pass
+electrical                 fail      38 input ports with no buffer (below)
+=========================  ========  ==================================================================
+
+Hold at every macro input (``flow/report_macro_hold.tcl`` on the final database, extracted): all 744
+timed inputs meet hold at FF, the worst +5.9 ps at an accumulator bank's ``wdata_in[38]``.
+
+electrical failed on one item::
+
+   fail port_buffers: 38 ports meet logic with no buffer or pad between: cfg_rst_n, cmp_ready,
+        op_code[0], op_code[1], op_src_a[0] and 33 more
+
+The flow has no port-buffering step, so inputs that feed logic directly, not a flop alone, have no
+buffer. It stands in signoff/pending until the flow buffers its ports.
+
+The rest of the timing group, and gatesim on the final netlist, equivalence, structure, crossings,
+power, IR drop, DRC and LVS, were not run on this database before the session ended. The project's own
+checks on it: SLVT share 16.95% of 71,218 cells (``scripts/vt_share.py`` on 13_final.v), scan shift
+through all 16 chains passes, and the floorplan check passes at 51.0% utilization without fill.
+
 Picture of this placement: ``run3_placed.png``.

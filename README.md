@@ -29,18 +29,22 @@ rests on the SRAMs' typical-only views is an estimate.
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants`, CI |
 | gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized netlist; final netlist not yet | run 3, `signoff --only gatesim` |
 | size | about 50,000 cells, columns 2 to 4 | 59,402 cells (56,544 without buffers and ties), 4 columns | run 3 synthesis, `signoff --only size`; column choice in run 1 |
-| clock | 909 ps | WNS +0.3 ps placed (ideal clock), -20.2 ps after global route and repair (estimate, not extracted) | run 3 |
-| hold | no violation at FF | +9.7 ps after global route; 8,376 hold buffers (run 3), 5,673 with chains by clock gate (run 4) | runs 3 and 4 |
-| outline | 46% start, 1.6:1, long edge south | core 200.93 x 125.55 um, 47.2% placed | run 3 |
-| SLVT share | at most 32% of the final netlist | 15.5% of the synthesized netlist; final netlist not yet | run 3 |
-| routing, DRC, LVS, IR drop (2%) | clean, within 2% | not yet measured | |
+| clock | 909 ps | setup WNS +11.3 ps routed and extracted, signoff `slack` passes in both modes at every corner (SRAM paths are estimates) | run 3 |
+| hold | no violation at FF | +1.2 ps routed; every macro input +5.9 ps or more; 8,376 hold buffers (run 3), 5,673 with chains by clock gate (run 4) | runs 3 and 4 |
+| outline | 46% start, 1.6:1, long edge south | core 200.93 x 125.55 um, 47.2% placed, 51.0% final without fill | run 3 |
+| SLVT share | at most 32% of the final netlist | 16.95% of 71,218 cells | run 3 final netlist |
+| routing | no marker, open or short | signoff `routing` passes, 398,240 um of wire; `placement`, `macros`, `grid` pass | run 3 |
+| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, shift simulation passes on the final netlist | run 3 |
+| DRC, LVS, power, IR drop (2%) | clean, within 2% | not yet measured | |
 | sign-off | SIGNOFF PASS | not yet run in full | |
 
 ## Status
 
-The block is **not signed off**. Bench and check figures are from commit 2ee8002. Run 3 used the RTL of
-commit 10317a0; the one RTL change after it (b74d135) sets the zero flags with constant bounds, the same
-logic.
+The block is **not signed off**. Bench, coverage and mutant figures are from commit 2ee8002 and hold
+for the RTL of this commit. Run 3 used the RTL of commit 10317a0 and the flow of a0d7f60; the one RTL
+change after it (b74d135) sets the zero flags with constant bounds, the same logic, and the flow now
+stitches scan chains by clock-gate group (run 4). There is no hierarchy, so no separate flat-timing
+step.
 
 Closed:
 - Specification, interface description, design review table (R1 to R12 and the five cases S1 to S5 of
@@ -51,13 +55,16 @@ Closed:
   floorplan. Run 3 meets 909 ps after placement with ideal clocks, inside the -45 ps trial bound.
 - The column count (4), from the first synthesis (run 1).
 - The project's own checks: four-state check of the control outputs after reset, scan shift through
-  all sixteen chains, SLVT share, floorplan and scan targets. Each is seen to fail on a bad input.
+  all sixteen chains, SLVT share, floorplan and scan targets. Each is seen to fail on a bad input, and
+  each passes on run 3's final database.
 
 Open:
-- Run 3 reached global route with no overflow and is in detailed route. There is no routed database,
-  GDS or full `signoff run` yet, so routing, DRC, LVS, power, IR drop, extracted timing, gate-level
-  simulation, equivalence and crossings are unmeasured, and `make signoff` has not been run from a
-  clean checkout.
+- Run 3 is routed to GDS with no routing marker and positive setup and hold on extracted wires. Only
+  some sign-off checks have run on it (placement, macros, grid, routing, slack, corners, parasitics,
+  electrical). electrical fails: 38 input ports meet logic with no buffer, because the flow has no
+  port-buffering step (signoff/pending). DRC, LVS, power, IR drop, clocks, equivalence, structure,
+  crossings and gate-level simulation of the final netlist are not yet run, and `make signoff` has not
+  been run from a clean checkout.
 - The clock tree spreads the registers over 170 to 180 ps at SS, because the tree builder puts the
   clock gates on its macro tree and balances it apart from the ungated registers (run 5). Hold repair
   then needs 5,673 buffers even with the chains stitched by clock gate (run 4), against the 880 that the
