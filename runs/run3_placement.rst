@@ -87,6 +87,10 @@ slack                      pass      36 items, both modes, every corner; SRAM pa
 corners                    pass      one set of RC rules serves slow and fast
 parasitics                 pass
 electrical                 fail      38 input ports with no buffer (below)
+clocks                     fail      port registers up to 51.6 ps from their mean at SS (limit 45.5)
+sdc                        pass
+constrained                pass
+exceptions                 pass
 =========================  ========  ==================================================================
 
 Hold at every macro input (``flow/report_macro_hold.tcl`` on the final database, extracted): all 744
@@ -100,8 +104,15 @@ electrical failed on one item::
 The flow has no port-buffering step, so inputs that feed logic directly, not a flop alone, have no
 buffer. It stands in signoff/pending until the flow buffers its ports.
 
-The rest of the timing group, and gatesim on the final netlist, equivalence, structure, crossings,
-power, IR drop, DRC and LVS, were not run on this database before the session ended. The project's own
+clocks failed on the port registers, as the tree's spread led us to expect::
+
+   fail port_skew/func/SS/clk: 0.05161 ns (at most 0.04545), u_completion.entry_id[3]/CLK at 0.3602,
+        mean 0.3086; 30 of 1165 port registers over
+
+It stands in signoff/pending, and the tree rework of run 5's record is its fix.
+
+Gate-level simulation of the final netlist, equivalence, structure, crossings, power, IR drop, DRC
+and LVS were not run on this database before the session ended. The project's own
 checks on it: SLVT share 16.95% of 71,218 cells (``scripts/vt_share.py`` on 13_final.v), scan shift
 through all 16 chains passes, and the floorplan check passes at 51.0% utilization without fill.
 

@@ -60,15 +60,16 @@ Closed:
 
 Open:
 - Run 3 is routed to GDS with no routing marker and positive setup and hold on extracted wires. Only
-  some sign-off checks have run on it (placement, macros, grid, routing, slack, corners, parasitics,
-  electrical). electrical fails: 38 input ports meet logic with no buffer, because the flow has no
-  port-buffering step (signoff/pending). DRC, LVS, power, IR drop, clocks, equivalence, structure,
+  some sign-off checks have run on it: placement, macros, grid, routing, slack, corners, parasitics,
+  sdc, constrained and exceptions pass. electrical fails, since 38 input ports meet logic with no
+  buffer and the flow has no port-buffering step. clocks fails, since port registers sit up to 51.6 ps
+  from their mean arrival against 45.5 ps. Both are in signoff/pending. DRC, LVS, power, IR drop, clocks, equivalence, structure,
   crossings and gate-level simulation of the final netlist are not yet run, and `make signoff` has not
   been run from a clean checkout.
 - The clock tree spreads the registers over 170 to 180 ps at SS, because the tree builder puts the
   clock gates on its macro tree and balances it apart from the ungated registers (run 5). Hold repair
   then needs 5,673 buffers even with the chains stitched by clock gate (run 4), against the 880 that the
-  plan budgets, and the port registers are likely to miss the port-skew limit. The tree needs rework.
+  plan budgets, and the port registers miss the port-skew limit. The tree needs rework.
 - RTL freeze is not declared, so the outline is not yet fixed.
 - The locked size limit sets the planned size at 100,000 cells, twice the specification's 50,000. The
   configuration adds a goal of 75,000 synthesized cells (1.5 times 50,000) to hold the specification's
