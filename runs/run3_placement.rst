@@ -91,6 +91,8 @@ clocks                     fail      port registers up to 51.6 ps from their mea
 sdc                        pass
 constrained                pass
 exceptions                 pass
+lvs                        pass      metal and vias traced to every pin; SRAMs as black boxes
+structure                  pass      after 16 constant read bits and 31 unread write bits were listed
 =========================  ========  ==================================================================
 
 Hold at every macro input (``flow/report_macro_hold.tcl`` on the final database, extracted): all 744
@@ -111,8 +113,13 @@ clocks failed on the port registers, as the tree's spread led us to expect::
 
 It stands in signoff/pending, and the tree rework of run 5's record is its fix.
 
-Gate-level simulation of the final netlist, equivalence, structure, crossings, power, IR drop, DRC
-and LVS were not run on this database before the session ended. The project's own
+structure first failed on the register port's unused width (reg_rdata[31:16] constant, reg_wdata[31:1]
+unread), which is the register map, not a fault. Those bits are now listed under [[allow]] with their
+reason, and the check passes.
+
+Gate-level simulation of the final netlist, equivalence, crossings, power, IR drop and DRC were not
+run on this database before the session ended. ``flow/views.tcl`` was run once on it for TT and wrote
+the abstract LEF, netlist, SDC, SPEF and Liberty model; SS and FF were not run. The project's own
 checks on it: SLVT share 16.95% of 71,218 cells (``scripts/vt_share.py`` on 13_final.v), scan shift
 through all 16 chains passes, and the floorplan check passes at 51.0% utilization without fill.
 

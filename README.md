@@ -35,7 +35,8 @@ rests on the SRAMs' typical-only views is an estimate.
 | SLVT share | at most 32% of the final netlist | 16.95% of 71,218 cells | run 3 final netlist |
 | routing | no marker, open or short | signoff `routing` passes, 398,240 um of wire; `placement`, `macros`, `grid` pass | run 3 |
 | scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, shift simulation passes on the final netlist | run 3 |
-| DRC, LVS, power, IR drop (2%) | clean, within 2% | not yet measured | |
+| LVS | every pin on its net | signoff `lvs` passes (SRAMs as black boxes) | run 3 |
+| DRC, power, IR drop (2%) | clean, within 2% | not yet measured | |
 | sign-off | SIGNOFF PASS | not yet run in full | |
 
 ## Status
@@ -61,10 +62,10 @@ Closed:
 Open:
 - Run 3 is routed to GDS with no routing marker and positive setup and hold on extracted wires. Only
   some sign-off checks have run on it: placement, macros, grid, routing, slack, corners, parasitics,
-  sdc, constrained and exceptions pass. electrical fails, since 38 input ports meet logic with no
+  sdc, constrained, exceptions, lvs and structure pass. electrical fails, since 38 input ports meet logic with no
   buffer and the flow has no port-buffering step. clocks fails, since port registers sit up to 51.6 ps
-  from their mean arrival against 45.5 ps. Both are in signoff/pending. DRC, LVS, power, IR drop, clocks, equivalence, structure,
-  crossings and gate-level simulation of the final netlist are not yet run, and `make signoff` has not
+  from their mean arrival against 45.5 ps. Both are in signoff/pending. DRC, power, IR drop, equivalence, crossings and gate-level
+  simulation of the final netlist are not yet run, and `make signoff` has not
   been run from a clean checkout.
 - The clock tree spreads the registers over 170 to 180 ps at SS, because the tree builder puts the
   clock gates on its macro tree and balances it apart from the ungated registers (run 5). Hold repair
