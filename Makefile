@@ -65,7 +65,7 @@ $(FLOW)/3_pins.odb: $(BUILD)/stamps/pins.sum
 	$(call run_stage,flow/pins.tcl,3_pins,INPUT=$(FLOW)/2_floorplan.odb OUTPUT=$@)
 $(BUILD)/stamps/pins.sum: $(FLOW)/2_floorplan.odb
 
-STAMP_FILES_pdn = $(FLOW)/3_pins.odb flow/libraries.tcl flow/pdn.tcl
+STAMP_FILES_pdn = $(FLOW)/3_pins.odb flow/libraries.tcl flow/pdn.tcl flow/pdn_grid.tcl
 pdn: $(FLOW)/4_pdn.odb
 $(FLOW)/4_pdn.odb: $(BUILD)/stamps/pdn.sum
 	$(call run_stage,flow/pdn.tcl,4_pdn,INPUT=$(FLOW)/3_pins.odb OUTPUT=$@)
@@ -151,14 +151,15 @@ views: $(FLOW)/13_final.odb
 	done
 	cp $(FLOW)/13_final.gds $(VIEWS)/tmu.gds
 
-# Each check runs even when an earlier one fails, and the target fails if any did.
+# Each check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv, which the sign-off's record check compares with later.
 signoff: final
 	status=0; \
 	scripts/check_xprop.sh || status=1; \
 	python3 scripts/vt_share.py $(FLOW)/13_final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(FLOW)/13_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
-	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu || status=1; \
+	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

@@ -142,6 +142,20 @@ proc report_tree {stage summary} {
   }
 }
 report_tree tree $summary
+
+# GROUP BALANCE
+# The groups behind the clock gates and the ungated group are brought to the mean arrival of clk, within
+# 8 ps, and the buffers that this adds are legalized. The SDC is read again, since the mean moves.
+source flow/clock_balance.tcl
+set channel [open $summary a]
+puts $channel [join [clock_balance::run clk 8 8] "\n"]
+close $channel
+clock_balance::report_groups clk
+detailed_placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree balance $summary
 report_clock_latency -clocks clk -digits 1
 
 # The functional SDC holds scan_en low. It is freed for repair, so that the shift paths between neighbouring

@@ -7,6 +7,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every input pin except the clocks drives one buffer beside it, so the block's pins see one known load and
+# the logic behind a pin one known driver. Outputs leave from a flop or from the buffers that repair gives
+# long nets. scan_en is free here, so it is buffered like the others.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+detailed_placement
+
 # DESIGN REPAIR
 repair_design
 detailed_placement

@@ -85,12 +85,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "with scan_en high every flop takes its scan input, so the reset pins reach no register through D"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.mode_enable", "u_registers.request"]
 reason = "MODE.enable and the status request toggle, from cfg_clk into clk"
