@@ -729,6 +729,26 @@ them, and top straps on M8 and M9. The block's supply pins are its M9 straps. Ea
 gets M5 straps over its M4 supply pins. Signals route on M1 to M7. Static IR drop must stay
 within 2% per rail, counting 3 mW for each tile bank and 4 mW for each accumulator bank.
 
+The workload draws about 105 mW at TT, some 6 uA per square micron over the core, and a
+bank three times that density. The straps stand at these pitches (each a VDD and VSS
+pair):
+
+=====  ===========  ===========  ===========================================
+layer  width (um)   pitch (um)   role
+=====  ===========  ===========  ===========================================
+M1/M2  0.018        0.54         rails on the cell rows
+M5     0.12         5.4          upright, from the rails (1.08 over a bank)
+M6     0.288        5.4          across
+M7     0.544        10.8         upright
+M8     1.6          10.8         across
+M9     1.6          10.8         upright, the block's supply pins
+=====  ===========  ===========  ===========================================
+
+The first grid had half that density on M5 to M7 and a 32.4 um pitch on M8 and M9. On run
+3's layout it dropped 9.8%, most of it on M7 straps that carried 21.6 um of rows over
+32.4 um to the next M8 strap. The grid above dropped 1.8% (VDD) and 1.9% (VSS) on the same
+layout with 2.16 um straps over the banks, the most at the accumulator banks, so the bank
+straps were then halved in pitch.
 
 Clock tree
 ==========
@@ -754,19 +774,37 @@ and that allowance is checked against the first tree. The sign-off limits on clo
 slew (60 ps at the typical corner) and on the port register spread apply from the start.
 
 The first trees (runs 3 and 4, at SS) gave a mean insertion delay of 326 to 333 ps and 169 to
-180 ps between the earliest and the latest register. That spread misses the 15 ps allowance
-by far. The tree builder put the clock gates on its macro tree and the ungated registers on a
-register tree of their own and balanced the two apart, so the gated registers sit up to 170 ps
-after the ungated ones. The targets are therefore set as follows and are not yet met:
+180 ps between the earliest and the latest register. The tree builder treats each clock
+gate as one sink, with its subtree's delay as the sink's own, and the ungated registers as
+a tree of their own, and balances the two coarsely. Grouped by the gate above them, run 4's
+registers had group means from 313 to 370 ps, the ungated group at 356 ps, and its far
+registers up to 424 ps; the port registers were up to 48.8 ps from the mean against the
+45.5 ps limit.
+
+The flow therefore balances the groups once the tree is built (``flow/clock_balance.tcl``).
+A group is the registers behind one clock gate, or those behind none. Its heads are the
+tree cells whose output feeds that group alone. In rounds, each group whose mean arrival at
+SS is more than 8 ps from the mean of all ``clk`` registers moves one step: a late head
+buffer with one or two loads is bypassed, a late clock gate or cluster buffer is moved up
+one level of the tree, and an early head gets a buffer in front. A group that has been
+given a buffer is not pulled back, so the rounds end. The bank clock pins move with the
+register leaves beside them.
+
+The targets:
 
 ================================================  ===========
 tree figure at SS                                 target
 ================================================  ===========
 mean insertion delay                              350 ps at most
+spread of group means                             30 ps at most
+port registers from the mean of all registers     30 ps at most
 spread of all ``clk`` registers                   60 ps at most
-spread of port registers around their mean        15 ps at most
 ================================================  ===========
 
+The port budgets below carry 15 ps for the spread of port register arrivals around their
+mean; run 4 showed that the tree gives about twice that, which the port budgets absorb:
+the south ports have 590 ps outside the block and the port paths inside are short. The
+figures of each run are in its record under ``runs/``.
 
 Budgets
 =======

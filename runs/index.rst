@@ -64,6 +64,15 @@ views are estimates. A dash means the run did not reach that step.
      - `-`
      - `-`
      - as run 3
+   * - 6
+     - 10317a0, trials toward 975d517: group balance from run 4's placement, grids on run 3's layout
+     - global route
+     - -21.4
+     - -214.9
+     - +9.6 (FF)
+     - 0
+     - `-`
+     - as run 3
 
 Records:
 
@@ -72,3 +81,4 @@ Records:
 - `run3_placement.rst`: placement with carry-save sums, the clock tree, routing and the first sign-off checks on the routed block.
 - `run4_scan_groups.rst`: scan chains stitched by clock-gate group, a third fewer hold buffers.
 - `run5_tree_levels.rst`: an obsolete tree option, and where the tree's skew comes from.
+- `run6_balance.rst`: the clock tree read group by group, the group balance, and the denser grid.
