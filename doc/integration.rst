@@ -11,9 +11,9 @@ and the sizes and budgets behind them in the specification.
 Outline and placement
 =====================
 
-First trial placement gave a core of 201.4 x 125.8 um at 1.6:1. The outline is fixed at
-RTL freeze, and the abstract delivered then is the one to plan around. Until then only the
-edge assignment is firm:
+The outline is frozen: the die is 203.958 x 128.25 um, long edge south, and the core is
+201.798 x 126.09 um, 1.08 um inside it. The abstract LEF that ``make views`` writes from the
+final database is the one to plan around. The edges carry:
 
 - south, 1,044 pins: load and store rows, tags and handshakes, in the order of the
   Interface description

@@ -645,7 +645,13 @@ First trial placement gave a core of 201.4 x 125.8 um at 46% utilization and 1.6
 COLUMNS may move within 2 to 4 (a divisor of 16), and the DOT cycle count follows it.
 Halving the grid and the reduce for ``COLUMNS = 2`` gives an estimate of about 39,000
 cells. We keep four columns, because 60,137 is nearer the planned 50,000 than the
-two-column estimate is. The outline is fixed at RTL freeze.
+two-column estimate is.
+
+The outline is fixed at RTL freeze (commit b74d135 is the last RTL change, and the freeze
+holds from the commit that fixed the outline in ``flow/floorplan.tcl``). The die is
+203.958 x 128.25 um; the core, 1.08 um inside it, is 201.798 x 126.09 um (3,737 sites by
+467 rows), the size that 46% utilization at 1.6:1 gave for the frozen RTL's cells and
+macros. The floorplan stage stops if the cells would fill more than 50% of it.
 
 Halves and bands
 ----------------

@@ -17,22 +17,26 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Cells (scan flops included) and macros fill 46% of the core, which is 1.6 times as wide as it is tall.
-set utilization 0.46
-set aspect 1.6
+# Fixed at RTL freeze. The core is the one that the frozen RTL's cells (scan flops included) and macros gave at
+# 46% utilization and 1.6:1 (run 7): 3,737 sites by 467 rows, 201.798 x 126.09 um, in a margin of 1.08 um.
+# The stage stops if the cells no longer fit it at 50%.
 set row_height 0.270
 set site_width 0.054
 set margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+set core_width [expr {3737 * $site_width}]
+set core_height [expr {467 * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > 0.50} {
+  error [format "cells and macros fill %.1f%% of the frozen core, more than 50%%" [expr {100 * $utilization}]]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, %.1f%% filled" $cell_area $macro_area \
+  $core_width $core_height [expr {100 * $utilization}]]
 
 # MACROS BY INDEX
 proc macros_of {block master_name count} {
