@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views clean FORCE
+.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -126,6 +126,11 @@ check-floorplan:
 
 early:
 	signoff run signoff/tmu.toml --early $(DATABASE) --out $(BUILD)/signoff/early
+
+# PIN ORDER
+# The order and position of every pin, written from the pins stage's database into the documents.
+pin-order: $(FLOW)/3_pins.odb
+	openroad -python -no_splash -exit scripts/pin_order.py $< doc/pin_order.rst
 
 # FUNCTION AND DOCUMENTS
 ci-function:

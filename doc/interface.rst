@@ -514,13 +514,14 @@ Requests that meet
        under Issue port
 
 
-South pin order
-===============
+Pin order
+=========
 
 The south pins follow the parity split. The even byte lanes (chunks 0, 2, 4 and 6) are in
-the west half and the odd lanes in the east half. Within a lane the ld_data and st_data
-bits of one index sit side by side, and the tags and handshakes are in the middle.
-Positions count from the west end. Chunk c is bits 64c to 64c+63.
+the west half and the odd lanes in the east half. Within a lane each byte of ld_data sits
+beside the same byte of st_data: ld_data bits 8b to 8b+7, then st_data bits 8b to 8b+7, for
+each byte b in turn. The tags and handshakes are in the middle. Chunk c is bits 64c to
+64c+63. Positions count from the west end.
 
 .. list-table::
    :header-rows: 1
@@ -530,34 +531,35 @@ Positions count from the west end. Chunk c is bits 64c to 64c+63.
      - pins, west to east
      - lane
    * - 1 to 128
-     - ld_data[0], st_data[0], ld_data[1], st_data[1], ... ld_data[63], st_data[63]
+     - ld_data[0] to [7], st_data[0] to [7], ld_data[8] to [15], ... st_data[56] to [63]
      - chunk 0
    * - 129 to 256
-     - ld_data[128], st_data[128], ... ld_data[191], st_data[191]
+     - ld_data[128] to [135], st_data[128] to [135], ... st_data[184] to [191]
      - chunk 2
    * - 257 to 384
-     - ld_data[256], st_data[256], ... ld_data[319], st_data[319]
+     - ld_data[256] to [263], ... st_data[312] to [319]
      - chunk 4
    * - 385 to 512
-     - ld_data[384], st_data[384], ... ld_data[447], st_data[447]
+     - ld_data[384] to [391], ... st_data[440] to [447]
      - chunk 6
    * - 513 to 532
-     - ld_row[0] to ld_row[3], ld_tile[0] to ld_tile[3], ld_valid, ld_ready, st_ready,
-       st_valid, st_tile[0] to st_tile[3], st_row[0] to st_row[3]
+     - ld_valid, ld_ready, ld_tile[3] to ld_tile[0], ld_row[3] to ld_row[0], st_valid,
+       st_ready, st_tile[3] to st_tile[0], st_row[3] to st_row[0]
      - tags and handshakes
    * - 533 to 660
-     - ld_data[64], st_data[64], ... ld_data[127], st_data[127]
+     - ld_data[64] to [71], st_data[64] to [71], ... st_data[120] to [127]
      - chunk 1
    * - 661 to 788
-     - ld_data[192], st_data[192], ... ld_data[255], st_data[255]
+     - ld_data[192] to [199], ... st_data[248] to [255]
      - chunk 3
    * - 789 to 916
-     - ld_data[320], st_data[320], ... ld_data[383], st_data[383]
+     - ld_data[320] to [327], ... st_data[376] to [383]
      - chunk 5
    * - 917 to 1044
-     - ld_data[448], st_data[448], ... ld_data[511], st_data[511]
+     - ld_data[448] to [455], ... st_data[504] to [511]
      - chunk 7
 
-The pin pitch and layer are given in the specification, section Floorplan. The order of
-the west and east pins is set by the pin placement script and joins this description when
-the outline is frozen.
+The pin pitch and layer are given in the specification, section Floorplan. With the outline
+frozen, the order and position of every pin on all four edges is listed in the Pin order
+document (``doc/pin_order.rst``), which ``make pin-order`` writes from the pins stage's
+database.
