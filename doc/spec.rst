@@ -756,6 +756,15 @@ The first grid had half that density on M5 to M7 and a 32.4 um pitch on M8 and M
 layout with 2.16 um straps over the banks, the most at the accumulator banks, so the bank
 straps were then halved in pitch.
 
+Routing and antennas
+--------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global route reserves 45% of M2, 35% of
+M3 and 10% of M4 to M7 for pin access and the grid. Its summary counts the overflowing
+gcells, and a run is taken on to detailed routing only from a global route with none. The ASAP7 technology LEF states no antenna rules, so the flow runs
+``check_antennas`` after detailed routing for the record and repairs nothing, and the
+sign-off antenna check has nothing to judge.
+
 Clock tree
 ==========
 

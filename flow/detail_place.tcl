@@ -8,10 +8,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every input pin except the clocks drives one buffer beside it, so the block's pins see one known load and
-# the logic behind a pin one known driver. Outputs leave from a flop or from the buffers that repair gives
-# long nets. scan_en is free here, so it is buffered like the others.
-buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+# Every input pin except the clocks drives one buffer beside it, and every output pin is driven by one, so the
+# block's pins see one known load and one known driver. scan_en is free here, so it is buffered like the
+# others. Run 7 buffered the inputs only, and nine scan outputs that leave straight from the last flop of
+# their chain failed sign-off's port buffer check.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 detailed_placement
 
 # DESIGN REPAIR

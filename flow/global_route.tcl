@@ -72,7 +72,9 @@ estimate_parasitics -global_routing
 report_corners route $summary
 
 # REPAIR ON ROUTED WIRES
-repair_design
+# Slew and capacitance are repaired with 20% to spare. In run 7 a 100-load net that met the 320 ps limit here
+# reached 323 ps at SS and 360 ps at FF once extracted.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
