@@ -100,10 +100,11 @@ reset window, each row and completion exactly once) are active in all bench runs
      - moderate
      - Write mask tied off. Up to about 880 delay cells budgeted in the bank channels and
        counted in the cell and area estimates.
-     - hold at FF after clock tree synthesis. Run 3, routed and extracted: all 744 timed
-       macro inputs meet hold at FF, worst +5.9 ps (``flow/report_macro_hold.tcl``). The
-       block as a whole needed far more hold cells than 880 (runs 3 and 4), because of the
-       clock tree's skew, which is still open
+     - hold at FF after clock tree synthesis. Run 7, routed and extracted: all 744 timed
+       macro inputs meet hold at FF, worst +3.4 ps (``flow/report_macro_hold.tcl``), and
+       sign-off's hold passes at every corner (+0.6 ps at FF). The block as a whole took
+       3,314 hold cells after the tree and 211 at global route, against the 880 budgeted
+       here. That overrun is open; where the cells sit has not been broken down for run 7
    * - R11
      - Eight banks take 133.8 of 186 um. Eight separate channels with 2 um halos left
        20 um of rows for 73 scan flops, a clock gate and hold cells per bank, and nothing

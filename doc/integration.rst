@@ -72,8 +72,10 @@ Register port (configuration bus)
    Follow the request and acknowledge protocol on cfg_clk, with 2.5 ns of the 5 ns period
    on each side.
 
-The port loads and drivers have not been given yet. The south output budget keeps 30 ps
-for the load at the pin, and the values must be set before RTL freeze.
+The block is timed with a BUFx4_ASAP7_75t_L driving each input pin and 4 fF on every pin
+(``signoff/tmu.toml``). Every input pin drives one buffer beside it, and the south output
+budget keeps 30 ps for the load at the pin, so a top that keeps within these values keeps
+the block's timing.
 
 
 Hand-off views
@@ -88,7 +90,7 @@ Hand-off views
   count once
 - the final netlist
 - SPEF for each corner
-- SDC for the functional and shift modes
+- the functional SDC as the views were timed (``constraints/`` holds the SDC of both modes)
 
 The bank macros have typical views only. Their arcs carry a 10% derate, and figures that
 rest on them are estimates.

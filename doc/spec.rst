@@ -805,21 +805,25 @@ one level of the tree, and an early head gets a buffer in front. A group that ha
 given a buffer is not pulled back, so the rounds end. The bank clock pins move with the
 register leaves beside them.
 
-The targets:
+The targets, with run 7's figures at SS (the first run with the balance). The clock tree
+stage's summary gives the group figures and the spread on the placement estimate after the
+balance; sign-off gives the others on the extracted tree:
 
-================================================  ===========
-tree figure at SS                                 target
-================================================  ===========
-mean insertion delay                              350 ps at most
-spread of group means                             30 ps at most
-port registers from the mean of all registers     30 ps at most
-spread of all ``clk`` registers                   60 ps at most
-================================================  ===========
+==================================================  ===========  ===========
+tree figure at SS                                   target       run 7
+==================================================  ===========  ===========
+mean insertion delay of the registers (sign-off)    350 ps       306.1 ps
+worst group mean from the mean of all registers     15 ps        18.5 ps
+port registers from the mean (sign-off)             30 ps        15.5 ps
+spread of all ``clk`` registers                     60 ps        59.1 ps
+==================================================  ===========  ===========
 
-The port budgets below carry 15 ps for the spread of port register arrivals around their
-mean; run 4 showed that the tree gives about twice that, which the port budgets absorb:
-the south ports have 590 ps outside the block and the port paths inside are short. The
-figures of each run are in its record under ``runs/``.
+The worst group is 3.5 ps over its target, 18.5 ps late, and the last round left it there:
+a group that has been given a buffer is not pulled back, and a head whose driver is no tree
+buffer cannot move up. The port budgets below carry 15 ps for the spread of port
+register arrivals around their mean, which run 7 meets to within half a picosecond, far
+inside sign-off's 45.5 ps. Hold repair after the tree took 3,314 buffers (8,376 in run 3,
+5,673 in run 4).
 
 Budgets
 =======

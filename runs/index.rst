@@ -74,6 +74,16 @@ views are estimates. A dash means the run did not reach that step.
      - `-`
      - as run 3
 
+   * - 7
+     - 975d517 (RTL b74d135), clean checkout, ``make signoff``
+     - final database, GDS and sign-off (placement: WNS +0.04)
+     - +1.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 8,950
+
 Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
@@ -82,3 +92,4 @@ Records:
 - `run4_scan_groups.rst`: scan chains stitched by clock-gate group, a third fewer hold buffers.
 - `run5_tree_levels.rst`: an obsolete tree option, and where the tree's skew comes from.
 - `run6_balance.rst`: the clock tree read group by group, the group balance, and the denser grid.
+- `run7_full.rst`: the first full pass from a clean checkout to GDS and sign-off, with the verdict of each check.

@@ -5,76 +5,91 @@ ASAP7 hard macro at 1.1 GHz (909 ps). It holds eight 1 KB register tiles in eigh
 banks and two 16x16 INT32 accumulator tiles in two two-port banks. It executes tile load, store and
 zero, and a dot product that adds A times B into an accumulator tile, with signed or unsigned INT8
 operands. A grid of four K-groups by four columns of dot cells gives one 16x16x64 tile multiply
-every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run.
+every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run
+and there is no separate flat-timing step.
 
-![Placed layout, run 3](runs/run3_placed.png)
+![Final layout, run 7](runs/run7_final.png)
 
-The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, the design
-review `doc/design_review.rst` and the integration notes `doc/integration.rst`. Runs are recorded in
-`runs/`.
+The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
+order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst` and the
+integration notes `doc/integration.rst`. Runs are recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Timing is at SS
-(0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and clock gates in. Anything that
-rests on the SRAMs' typical-only views is an estimate.
+Figures come from run 7 unless the last column says otherwise: `make signoff` on a clean checkout
+of commit 975d517, whose RTL is the frozen RTL (last changed in b74d135). Its record is
+`runs/run7_full.rst`. Timing is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan
+flops and clock gates in; anything that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| tile multiply (16x16x64) | at most 272 cycles | 272 cycles | bench run workload, commit 2ee8002 |
+| tile multiply (16x16x64) | at most 272 cycles | 272 cycles | bench run workload; signoff `goals` |
 | four sign pairs against the model | bit exact | all pass | bench run directed |
 | store latency | at most 5 cycles | 3 (register tile), 5 (accumulator) | bench assertion, every STORE |
 | dependent operations | no bubble | asserted on every back-to-back pair, pass | all nine bench runs |
-| coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, CI |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants`, CI |
-| gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized netlist; final netlist not yet | run 3, `signoff --only gatesim` |
-| size | about 50,000 cells, columns 2 to 4 | 59,402 cells (56,544 without buffers and ties), 4 columns | run 3 synthesis, `signoff --only size`; column choice in run 1 |
-| clock | 909 ps | setup WNS +11.3 ps routed and extracted, signoff `slack` passes in both modes at every corner (SRAM paths are estimates) | run 3 |
-| hold | no violation at FF | +1.2 ps routed; every macro input +5.9 ps or more; 8,376 hold buffers (run 3), 5,673 with chains by clock gate (run 4) | runs 3 and 4 |
-| outline | 46% start, 1.6:1, long edge south | core 200.93 x 125.55 um, 47.2% placed, 51.0% final without fill | run 3 |
-| SLVT share | at most 32% of the final netlist | 16.95% of 71,218 cells | run 3 final netlist |
-| routing | no marker, open or short | signoff `routing` passes, 398,240 um of wire; `placement`, `macros`, `grid` pass | run 3 |
-| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, shift simulation passes on the final netlist | run 3 |
-| LVS, DRC | every pin on its net; no marker beyond a stock block's | signoff `lvs` and `drc` pass (SRAMs as black boxes; DRC on 55 of 273 windows) | run 3 |
-| power, IR drop (2%) | within 2% per rail | not yet measured | |
-| sign-off | SIGNOFF PASS | not yet run in full | |
+| coverage | 90% lines and branches | 100% (453 lines) and 100% (179 branches) | signoff `coverage`; also in CI |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`; also in CI |
+| gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | signoff `gatesim` |
+| equivalence | final = synthesized = RTL | proved for every output, register, clock, reset and bank input, with scan_en at 0 (the scan outputs are left to the scan shift check) | signoff `equiv`, `rtl` |
+| size | about 50,000 cells, columns 2 to 4 | 57,172 cells without buffers and ties (60,067 synthesized), 4 columns | signoff `size`, `goals`; column choice in run 1 |
+| clock | 909 ps | setup +1.6 ps at SS, every mode and corner passes (SRAM paths are estimates) | signoff `slack` |
+| hold | no violation | +0.6 ps at FF, +10.2 ps at SS; every bank input +3.4 ps or more at FF | signoff `slack`; `flow/report_macro_hold.tcl` |
+| port registers | within 45.5 ps of the mean clock arrival | 15.5 ps at SS; clock pin slew 38.8 ps at TT (limit 60) | signoff `clocks` |
+| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | **fails**: one 100-load net at 323 ps (SS) and 360 ps (FF) against 320; 9 scan outputs unbuffered | signoff `electrical`; in `signoff/pending` |
+| outline | 46% start, 1.6:1, long edge south | frozen: die 203.958 x 128.25 um, core 201.798 x 126.09 um; 45.9% at the floorplan, 49.2% final without fill | floorplan stage; signoff `placement` |
+| SLVT share | at most 32% of the final netlist | 20.18% of 66,705 cells | `scripts/vt_share.py` |
+| routing | no marker, open or short; signals on M1 to M7 | none; 404,795 um of signal wire, none above M7 | signoff `routing` |
+| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops; shift simulation passes on the final netlist | `scripts/check_scan.sh` |
+| power | reported | 104.9 mW at TT on the workload, 69.0 mW of it in the banks | signoff `power` |
+| IR drop | within 2% per rail | VDD 1.71%, VSS 1.65% | signoff `ir` |
+| LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes) | signoff `lvs`, `drc` |
+| crossings | every crossing with a listed scheme | 59 crossings under four listed schemes, none unlisted | signoff `crossings` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, `electrical` fails, and `clocks` failed only on a stale pending row (since removed) | `make signoff`, run 7 |
 
 ## Status
 
-The block is **not signed off**. Bench, coverage and mutant figures are from commit 2ee8002 and hold
-for the RTL of this commit. Run 3 used the RTL of commit 10317a0 and the flow of a0d7f60; the one RTL
-change after it (b74d135) sets the zero flags with constant bounds, the same logic, and the flow now
-stitches scan chains by clock-gate group (run 4). There is no hierarchy, so no separate flat-timing
-step.
+The block is **not signed off**. Run 7 is the first full pass: from a clean checkout of commit
+975d517, `make signoff` rebuilt every stage to GDS, ran the project's own checks (all pass) and the
+sign-off command with every check in both modes at every corner.
 
 Closed:
-- Specification, interface description, design review table (R1 to R12 and the five cases S1 to S5 of
-  the second review) and integration notes.
-- Reference model, full-size RTL and the self-checking testbench with nine runs. `signoff run --only
-  lock,design,bench,coverage,mutants` passes, and CI runs it on every landing.
-- Constraints for the func and shift modes, and the flow through detailed placement on the designed
-  floorplan. Run 3 meets 909 ps after placement with ideal clocks, inside the -45 ps trial bound.
-- The column count (4), from the first synthesis (run 1).
-- The project's own checks: four-state check of the control outputs after reset, scan shift through
-  all sixteen chains, SLVT share, floorplan and scan targets. Each is seen to fail on a bad input, and
-  each passes on run 3's final database.
+- Specification, interface description with the pin order of every edge, design review table (R1
+  to R12, S1 to S5) and integration notes.
+- Reference model, full-size RTL and the self-checking testbench with nine runs; design, bench,
+  coverage, mutants and gate-level simulation pass in sign-off, and CI runs all but the last.
+- **RTL freeze.** The RTL last changed in commit b74d135. The outline is fixed in
+  `flow/floorplan.tcl`: die 203.958 x 128.25 um, core 201.798 x 126.09 um (3,737 sites by 467 rows).
+- Constraints for the func and shift modes; sdc, constrained, exceptions, corners, parasitics and
+  slack pass in sign-off.
+- The back end to GDS, each stage saved as a database: scan chains by clock-gate group, the clock
+  tree with the bank clock pins hung on the register tree and the groups behind the clock gates
+  balanced after it (`flow/clock_balance.tcl`), global route with its congestion map, detailed
+  route, fill and the final views. `make views` writes Liberty and SPEF for SS, TT and FF (one corner
+  a session), the abstract LEF, netlist, SDC and GDS; run 7's views were written and checked for
+  corner-specific delays.
+- Port skew: the clock group balance brought the port registers from 51.6 ps (run 3) to 15.5 ps
+  from the mean, and the hold buffers after the tree from 8,376 to 3,314.
+- IR drop: the denser grid (M5 to M9, `flow/pdn_grid.tcl`) brought the drop from 9.8% (run 3) to
+  1.7%.
+- The project's own checks, each seen to fail on a bad input: four-state check of the control
+  outputs after reset, scan shift through all sixteen chains, SLVT share, floorplan and scan
+  targets. All pass on run 7.
 
 Open:
-- Run 3 is routed to GDS with no routing marker and positive setup and hold on extracted wires. Only
-  some sign-off checks have run on it: placement, macros, grid, routing, slack, corners, parasitics,
-  sdc, constrained, exceptions, lvs, drc and structure pass. electrical fails, since 38 input ports meet logic with no
-  buffer and the flow has no port-buffering step. clocks fails, since port registers sit up to 51.6 ps
-  from their mean arrival against 45.5 ps. Both are in signoff/pending. Power, IR drop, equivalence, crossings and gate-level
-  simulation of the final netlist are not yet run, and `make signoff` has not
-  been run from a clean checkout.
-- The clock tree spreads the registers over 170 to 180 ps at SS, because the tree builder puts the
-  clock gates on its macro tree and balances it apart from the ungated registers (run 5). Hold repair
-  then needs 5,673 buffers even with the chains stitched by clock gate (run 4), against the 880 that the
-  plan budgets, and the port registers miss the port-skew limit. The tree needs rework.
-- RTL freeze is not declared, so the outline is not yet fixed.
-- The locked size limit sets the planned size at 100,000 cells, twice the specification's 50,000. The
-  configuration adds a goal of 75,000 synthesized cells (1.5 times 50,000) to hold the specification's
-  figure.
+- `electrical` fails on run 7 (in `signoff/pending` with the figures): the slew of one 100-load net
+  in the load port's write data path, and nine scan outputs without a port buffer. Commit b205402
+  buffers the outputs and keeps 20% of slew in hand after global route; that flow has not yet run in
+  full.
+- Setup (+1.6 ps) and hold (+0.6 ps at FF) are met with little to spare. The flow has no ECO stage
+  on the routed database yet: a trial of one rerouted the whole block and was stopped.
+- Hold cells: 3,314 after the tree and 211 at global route, against the 880 that the design review
+  budgets (R10).
+- The worst clock group sits 18.5 ps from the mean, over the 15 ps target of the specification.
+- The locked size limit sets the planned size at 100,000 cells, twice the specification's 50,000.
+  The configuration adds a goal of 75,000 synthesized cells to hold the specification's figure
+  (row `locked_size` in `signoff/pending`).
+- The `record` check had nothing to compare in run 7: that run wrote `runs/signoff.csv`, which later
+  runs are compared with.
 
 ## Building and testing
 
@@ -87,5 +102,7 @@ link to a cache folder.
 |---|---|
 | `make ci` | the test command of CI: documents, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run --early` |
 | `make place` | synthesis and the project's stages through detailed placement |
-| `make final` | clock tree, routing, fill and the final database, netlist and GDS |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tmu.toml` and the project's own checks |
+| `make final` | clock tree, group balance, routing, fill and the final database, netlist and GDS |
+| `make signoff` | everything from a clean checkout to GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (about 2.5 hours at 8 threads) |
+| `make views` | the hand-off views from the final database |
+| `make pin-order` | `doc/pin_order.rst` from the pins stage's database |
