@@ -104,7 +104,11 @@ reset window, each row and completion exactly once) are active in all bench runs
        macro inputs meet hold at FF, worst +3.4 ps (``flow/report_macro_hold.tcl``), and
        sign-off's hold passes at every corner (+0.6 ps at FF). The block as a whole took
        3,314 hold cells after the tree and 211 at global route, against the 880 budgeted
-       here. That overrun is open; where the cells sit has not been broken down for run 7
+       here. By what they feed (``flow/report_hold_cells.tcl`` on run 7): 1,293 sit before
+       the input pins' buffers, since the ports' minimum input delay is 0 at the mean clock
+       arrival, 599 before flop data inputs, 425 before scan inputs, 54 before bank inputs
+       and 1,166 before other logic, 365 of it behind the bank outputs. The overrun
+       is open
    * - R11
      - Eight banks take 133.8 of 186 um. Eight separate channels with 2 um halos left
        20 um of rows for 73 scan flops, a clock gate and hold cells per bank, and nothing

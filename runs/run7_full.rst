@@ -115,6 +115,27 @@ stale port skew row was removed from ``signoff/pending``.
 Other figures
 =============
 
+Hold cells by what they feed, from ``flow/report_hold_cells.tcl`` on the final database
+(3,525 cells in 2,641 chains; a chain with ends of two kinds counts under both):
+
+========================================  ======
+end of the chain                          cells
+========================================  ======
+an input pin's buffer                     1,293
+logic with unnamed output nets            674
+flop data input                           599
+scan input                                425
+logic behind the bank data registers      244
+logic behind the accumulator banks        121
+load port write data                      80
+bank input                                54
+other logic                               47
+========================================  ======
+
+The inputs have a minimum delay of 0 from the mean clock arrival (the locked port budgets),
+so each input's path to its flop needs the flop's hold time and the clock's spread in
+buffers.
+
 Macro input hold at FF on the extracted final database (``flow/report_macro_hold.tcl``):
 all 744 timed bank inputs meet it, the worst by 3.4 ps (tile bank 7, write data bit 17).
 

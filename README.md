@@ -83,7 +83,8 @@ Open:
 - Setup (+1.6 ps) and hold (+0.6 ps at FF) are met with little to spare. The flow has no ECO stage
   on the routed database yet: a trial of one rerouted the whole block and was stopped.
 - Hold cells: 3,314 after the tree and 211 at global route, against the 880 that the design review
-  budgets (R10).
+  budgets (R10). `flow/report_hold_cells.tcl` finds 1,293 of them before the input pins' buffers,
+  where the locked port budgets give a minimum input delay of 0, and 425 before scan inputs.
 - The worst clock group sits 18.5 ps from the mean, over the 15 ps target of the specification.
 - The locked size limit sets the planned size at 100,000 cells, twice the specification's 50,000.
   The configuration adds a goal of 75,000 synthesized cells to hold the specification's figure
