@@ -144,3 +144,14 @@ The hand-off views were written from the final database, one corner a session
 FF, the abstract LEF, the netlist, the SDC and the GDS. The clock-to-output of cmp_valid at
 its smallest load and slew is 489.4 ps at SS, 360.4 ps at TT and 287.0 ps at FF, so each
 corner's view carries its own delays.
+
+ECO trials
+==========
+
+Two trials of a timing ECO on run 7's routed database (not in the flow): extraction at SS and
+FF, repair against margins of 5 ps of setup and 3 ps of hold (five hold buffers), the new and
+resized cells legalized with all others locked, the wires of the touched nets destroyed and
+global route run incrementally. The detailed router then took every net again when all
+guides were kept (its track assignment counted as many wires as a full route) and, with
+guides kept only on the touched nets, reported 664,242 markers a third of the way through
+its first pass at 25 GB. Both were stopped. The flow has no ECO stage yet.

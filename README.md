@@ -81,7 +81,8 @@ Open:
   buffers the outputs and keeps 20% of slew in hand after global route; that flow has not yet run in
   full.
 - Setup (+1.6 ps) and hold (+0.6 ps at FF) are met with little to spare. The flow has no ECO stage
-  on the routed database yet: a trial of one rerouted the whole block and was stopped.
+  on the routed database yet: of two trials, one rerouted the whole block and the other left the
+  router with 664,242 markers, and both were stopped (`runs/run7_full.rst`).
 - Hold cells: 3,314 after the tree and 211 at global route, against the 880 that the design review
   budgets (R10). `flow/report_hold_cells.tcl` finds 1,293 of them before the input pins' buffers,
   where the locked port budgets give a minimum input delay of 0, and 425 before scan inputs.
