@@ -84,6 +84,16 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 8,950
 
+   * - 8
+     - b205402, clean checkout, ``make signoff``
+     - final database, GDS and sign-off
+     - +3.0
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 9,023
+
 Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
@@ -92,4 +102,5 @@ Records:
 - `run4_scan_groups.rst`: scan chains stitched by clock-gate group, a third fewer hold buffers.
 - `run5_tree_levels.rst`: an obsolete tree option, and where the tree's skew comes from.
 - `run6_balance.rst`: the clock tree read group by group, the group balance, and the denser grid.
+- `run8_buffers.rst`: output buffers and the slew margin; every design check passes.
 - `run7_full.rst`: the first full pass from a clean checkout to GDS and sign-off, with the verdict of each check.

@@ -35,7 +35,7 @@ flops and clock gates in; anything that rests on the SRAMs' typical-only views i
 | clock | 909 ps | setup +1.6 ps at SS, every mode and corner passes (SRAM paths are estimates) | signoff `slack` |
 | hold | no violation | +0.6 ps at FF, +10.2 ps at SS; every bank input +3.4 ps or more at FF | signoff `slack`; `flow/report_macro_hold.tcl` |
 | port registers | within 45.5 ps of the mean clock arrival | 15.5 ps at SS; clock pin slew 38.8 ps at TT (limit 60) | signoff `clocks` |
-| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | **fails**: one 100-load net at 323 ps (SS) and 360 ps (FF) against 320; 9 scan outputs unbuffered | signoff `electrical`; in `signoff/pending` |
+| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | run 7 failed (one 100-load net at 323 ps at SS and 360 ps at FF against 320; 9 scan outputs unbuffered); run 8 passes with output buffers and a 20% slew margin | signoff `electrical`, runs 7 and 8 |
 | outline | 46% start, 1.6:1, long edge south | frozen: die 203.958 x 128.25 um, core 201.798 x 126.09 um; 45.9% at the floorplan, 49.2% final without fill | floorplan stage; signoff `placement` |
 | SLVT share | at most 32% of the final netlist | 20.18% of 66,705 cells | `scripts/vt_share.py` |
 | routing | no marker, open or short; signals on M1 to M7 | none; 404,795 um of signal wire, none above M7 | signoff `routing` |
@@ -44,7 +44,7 @@ flops and clock gates in; anything that rests on the SRAMs' typical-only views i
 | IR drop | within 2% per rail | VDD 1.71%, VSS 1.65% | signoff `ir` |
 | LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes) | signoff `lvs`, `drc` |
 | crossings | every crossing with a listed scheme | 59 crossings under four listed schemes, none unlisted | signoff `crossings` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, `electrical` fails, and `clocks` failed only on a stale pending row (since removed) | `make signoff`, run 7 |
+| sign-off | SIGNOFF PASS | run 7: SIGNOFF FAIL, 25 checks pass, `electrical` fails, `clocks` only on a stale pending row; run 8: SIGNOFF FAIL, 26 pass, `electrical` and `record` fail only on stale pending rows and the missing record file | `make signoff`, runs 7 and 8 |
 
 ## Status
 
@@ -76,10 +76,14 @@ Closed:
   targets. All pass on run 7.
 
 Open:
-- `electrical` fails on run 7 (in `signoff/pending` with the figures): the slew of one 100-load net
-  in the load port's write data path, and nine scan outputs without a port buffer. Commit b205402
-  buffers the outputs and keeps 20% of slew in hand after global route; that flow has not yet run in
-  full.
+- `electrical` failed on run 7: the slew of one 100-load net in the load port's write data path, and
+  nine scan outputs without a port buffer. Run 8 (`make signoff` on a clean clone of commit b205402,
+  which buffers the outputs and keeps 20% of slew in hand after global route) passes electrical, and
+  its routed timing is setup +3.0 ps and hold +2.6 ps. Run 8's verdict was SIGNOFF FAIL with 26
+  checks passing: electrical failed only because the two pending rows for it no longer matched a
+  failure (they are now removed), and record because commit b205402 had no `runs/signoff.csv` yet
+  (committed since, from run 7). Every design check passed. A sign-off run on the present commit,
+  to give the verdict with these two rows settled, has not been made.
 - Setup (+1.6 ps) and hold (+0.6 ps at FF) are met with little to spare. The flow has no ECO stage
   on the routed database yet: of two trials, one rerouted the whole block and the other left the
   router with 664,242 markers, and both were stopped (`runs/run7_full.rst`).
