@@ -73,3 +73,8 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_tdp_cycles"         # cycles per 16x16x64 tile multiply in the sustained workload
 max = 272
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # frozen at RTL freeze: 203.958 x 128.25 um at 1.6:1, long edge south
+max = 26158

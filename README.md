@@ -91,9 +91,8 @@ Open:
   budgets (R10). `flow/report_hold_cells.tcl` finds 1,293 of them before the input pins' buffers,
   where the locked port budgets give a minimum input delay of 0, and 425 before scan inputs.
 - The worst clock group sits 18.5 ps from the mean, over the 15 ps target of the specification.
-- The locked size limit sets the planned size at 100,000 cells, twice the specification's 50,000.
-  The configuration adds a goal of 75,000 synthesized cells to hold the specification's figure
-  (row `locked_size` in `signoff/pending`).
+- The locked size limit is a ceiling of 100,000 cells, twice the specification's estimate of about
+  50,000 (an estimate, not a bound). The configuration keeps a goal of its own of 75,000 logic cells.
 - The `record` check had nothing to compare in run 7: that run wrote `runs/signoff.csv`, which later
   runs are compared with.
 
