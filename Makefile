@@ -142,8 +142,11 @@ xprop:
 docs:
 	for file in doc/*.rst; do python3 -m docutils --halt=warning $$file > /dev/null || exit 1; done
 
-# The test command of CI.
-ci: docs xprop ci-function ci-flow
+# The test command of CI. The function checks and the flow run side by side, each with a pinned share of
+# the cores, and each part's output is printed whole when it ends.
+CI_THREADS ?= 7
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target THREADS=$(CI_THREADS) docs xprop ci-function ci-flow
 
 # SIGN-OFF
 # Every stage to GDS, the sign-off command on the result, then the project's own checks.

@@ -105,7 +105,7 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: documents, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run --early` |
+| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run --early` |
 | `make place` | synthesis and the project's stages through detailed placement |
 | `make final` | clock tree, group balance, routing, fill and the final database, netlist and GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (about 2.5 hours at 8 threads) |
