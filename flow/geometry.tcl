@@ -14,6 +14,7 @@ puts $out [box_line core [$block getCoreArea]]
 foreach blockage [$block getBlockages] { puts $out [box_line keepout [$blockage getBBox]] }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} continue
   if {[[$inst getMaster] isBlock]} {
     set kind macro
   } elseif {[string match SDFH* $master] || [string match ICG* $master]} {

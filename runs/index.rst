@@ -94,6 +94,16 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 9,023
 
+   * - 9
+     - da569f8, clean checkout, ``make signoff``
+     - final database, GDS and sign-off: SIGNOFF PASS
+     - +3.0
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 9,023
+
 Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
@@ -104,3 +114,4 @@ Records:
 - `run6_balance.rst`: the clock tree read group by group, the group balance, and the denser grid.
 - `run8_buffers.rst`: output buffers and the slew margin; every design check passes.
 - `run7_full.rst`: the first full pass from a clean checkout to GDS and sign-off, with the verdict of each check.
+- `run9_signoff.rst`: the first SIGNOFF PASS, with its worst paths in `run9_paths.txt`.
