@@ -49,8 +49,8 @@ signal wire                         408,164 um, none above M7
 The worst paths are in ``run9_paths.txt`` (``scripts/worst_paths.py`` on the sign-off timing
 reports). The worst setup path at SS runs from an A operand register through the dot cell's
 multiplier into a product register of column 2: 22 arcs of 20 to 68 ps, most of them SLVT,
-with the launch clock 150.6 ps earlier than the capture clock because the operand group
-and the product group sit behind different clock gates. The worst hold path at FF runs from a
+and the capture clock arrives 58.4 ps before the launch clock (279.2 against 337.6 ps),
+since the operand group and the product group sit behind different clock gates. The worst hold path at FF runs from a
 tile bank's data register into the operand row register, through four hold buffers, with
 the capture clock 79.9 ps after the launch clock. It is also the worst path of the shift
 mode, where the functional budgets stay on. The worst scan shift path (a scan input) has
