@@ -48,9 +48,12 @@ flops and clock gates in; anything that rests on the SRAMs' typical-only views i
 
 ## Status
 
-The block is **not signed off**. Run 7 is the first full pass: from a clean checkout of commit
-975d517, `make signoff` rebuilt every stage to GDS, ran the project's own checks (all pass) and the
-sign-off command with every check in both modes at every corner.
+The block is **signed off at commit da569f8**: run 9, `make signoff` on a clean checkout of that
+commit, gave `SIGNOFF PASS tmu: 28 passed` with the project's own checks passing
+(`runs/run9_signoff.rst`). Its figures equal run 8's below (the same flow at the same thread
+count): setup +3.0 ps at SS, hold +2.6 ps at FF, port registers within 15.4 ps of the mean,
+IR drop 1.71%, 104.9 mW. The table above still quotes run 7 where run 9 does not differ in kind.
+The flow has no ECO stage yet, and the hand-off release has not been made.
 
 Closed:
 - Specification, interface description with the pin order of every edge, design review table (R1
