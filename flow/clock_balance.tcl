@@ -7,24 +7,20 @@
 #
 # A group is the set of registers behind one clock gate, or the registers behind no gate. A group's heads are
 # the drivers (tree buffers or its clock gate) whose output nets feed that group alone, while their input net
-# also feeds other groups. Each round takes the mean arrival of all registers as the target and moves every
-# head of a group that is off it by more than the tolerance by one step:
+# also feeds other groups. Each round moves every head of a group whose mean arrival is off the target by more
+# than the tolerance by one step:
 #   - too late: a head buffer with one or two loads is bypassed (its loads go to its input net and it is
 #     removed); a head clock gate, or a buffer that drives a cluster, is moved up to the input net of the
 #     buffer that drives it;
 #   - too early: a buffer is put in front of the head.
-# A buffer delays its group by about 20 ps at SS, more than twice the tolerance, so a group early by less than
-# half that step ends later than it was early. Such a group loses its buffers again and is left early. A group
-# that a buffer has made late by less than it was early keeps the buffer and is not pulled, so the rounds
-# cannot swing a group back and forth. The rounds end when no group can be moved, or after the last round.
+# A group that has been given a buffer is not pulled earlier again. The rounds end when no group can be
+# moved, or after the last round.
 
 namespace eval clock_balance {
-  # In front of a clock gate at SS, BUFx3 takes 22 ps, BUFx2 25 ps and BUFx4 28 ps, so BUFx3 gives the finest step.
-  variable delay_master BUFx3_ASAP7_75t_L
+  variable delay_master BUFx4_ASAP7_75t_L
   variable inserted 0
   variable bypassed 0
   variable moved 0
-  variable removed 0
 
   proc is_tree_cell {inst} {
     return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
@@ -123,20 +119,6 @@ namespace eval clock_balance {
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
     incr inserted
-    return $buffer
-  }
-
-  # Moves the loads of a buffer to its input net and removes it.
-  proc remove_buffer {inst} {
-    set above [[clock_input $inst] getNet]
-    set below [[$inst getFirstOutput] getNet]
-    foreach iterm [$below getITerms] {
-      if {![$iterm isInputSignal]} continue
-      $iterm disconnect
-      $iterm connect $above
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $below
   }
 
   # Returns 1 when the head was moved earlier.
@@ -169,7 +151,12 @@ namespace eval clock_balance {
       incr moved
       return 1
     }
-    remove_buffer $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $above
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
     incr bypassed
     return 1
   }
@@ -179,10 +166,9 @@ namespace eval clock_balance {
     variable inserted
     variable bypassed
     variable moved
-    variable removed
     set lines {}
+    set target ""
     set pushed {}
-    set settled {}
     for {set round 0} {$round <= $rounds} {incr round} {
       estimate_parasitics -placement
       lassign [tree [arrivals $clock]] groups times
@@ -190,45 +176,34 @@ namespace eval clock_balance {
       dict for {key values} $times {
         if {[string match group:* $key]} { lappend all {*}$values }
       }
-      set target [mean $all]
+      if {$target eq ""} { set target [mean $all] }
       set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
       set worst 0.0
       set changes 0
       dict for {group members} [heads $groups] {
         set offset [expr {[mean [dict get $times group:$group]] - $target}]
         if {abs($offset) > abs($worst)} { set worst $offset }
-        if {$round == $rounds || abs($offset) <= $tolerance || [dict exists $settled $group]} continue
-
-        # A group that its last buffers took later than it was early loses them again.
-        if {$offset > 0 && [dict exists $pushed $group]} {
-          lassign [dict get $pushed $group] buffers early
-          if {$offset > $early} {
-            foreach buffer $buffers { remove_buffer $buffer }
-            incr removed [llength $buffers]
-            incr changes
-          }
-          dict set settled $group 1
-          continue
-        }
-
-        set buffers {}
+        if {$round == $rounds || abs($offset) <= $tolerance} continue
+        # A group that has been given a buffer is not pulled earlier again, so the rounds cannot swing it
+        # back and forth: pulls are coarse (a level of the tree), buffers fine.
+        if {$offset > 0 && [dict exists $pushed $group]} continue
+        if {$offset < 0} { dict set pushed $group 1 }
         foreach inst $members {
           if {$offset > 0} {
             incr changes [pull_earlier $inst]
           } else {
-            lappend buffers [insert_before $inst]
+            insert_before $inst
             incr changes
           }
         }
-        if {$offset < 0} { dict set pushed $group [list $buffers [expr {-$offset}]] }
       }
-      set line [format "balance %s round %d mean_ps %.1f spread_ps %.1f worst_group_offset_ps %.1f changes %d" \
-        $clock $round $target $spread $worst $changes]
+      set line [format "balance %s round %d target_ps %.1f mean_ps %.1f spread_ps %.1f worst_group_offset_ps %.1f changes %d" \
+        $clock $round $target [mean $all] $spread $worst $changes]
       puts $line
       lappend lines $line
       if {$changes == 0} break
     }
-    lappend lines "balance $clock inserted $inserted removed $removed bypassed $bypassed moved $moved"
+    lappend lines "balance $clock inserted $inserted bypassed $bypassed moved $moved"
     return $lines
   }
 

@@ -158,15 +158,6 @@ estimate_parasitics -placement
 report_tree balance $summary
 report_clock_latency -clocks clk -digits 1
 
-# SCAN CHAINS BY CLOCK LEAF
-# The leaves are final here, so each chain is restitched leaf by leaf before hold repair. The shift check
-# reads the chain list written beside the database.
-source flow/scan_reorder.tcl
-set channel [open $summary a]
-puts $channel [join [scan_reorder::run [file dirname $::env(OUTPUT)]/scan_chains_cts.txt] "\n"]
-close $channel
-estimate_parasitics -placement
-
 # The functional SDC holds scan_en low. It is freed for repair, so that the shift paths between neighbouring
 # scan flops also get their hold repaired. Their setup at the core period is never close.
 unset_case_analysis [get_ports scan_en]
