@@ -151,13 +151,27 @@ ci:
 # SIGN-OFF
 # Every stage to GDS, the sign-off command on the result, then the project's own checks.
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner, each corner in a session of its own.
+# SPEF and a Liberty model for each corner, each corner in a session of its own, with the abstract LEF and the
+# functional SDC from the typical one, then the shift SDC, GDS, netlist and scan chain list. Each view is then
+# checked against the final database. Every check runs even when an earlier one fails, and the target fails if
+# any did. The figures are in build/views/check.txt.
 VIEWS := $(BUILD)/views
 views: $(FLOW)/13_final.odb
 	for process in SS TT FF; do \
 	  $(call run_stage,flow/views.tcl,14_views_$$process,INPUT=$< VIEWS=$(VIEWS) PROCESS=$$process) || exit 1; \
 	done
+	$(call run_stage,flow/views.tcl,14_views_shift,INPUT=$< VIEWS=$(VIEWS) PROCESS=TT MODE=shift)
 	cp $(FLOW)/13_final.gds $(VIEWS)/tmu.gds
+	cp $(FLOW)/13_final.v $(VIEWS)/tmu.v
+	cp $(FLOW)/scan_chains.txt $(VIEWS)/scan_chains.txt
+	rm -f $(VIEWS)/check.txt
+	status=0; \
+	for check in "timing SS" "timing TT" "timing FF" layout; do \
+	  log=$(BUILD)/logs/14_check_$$(echo $$check | tr ' ' _).log; \
+	  $(OPENROAD) -python scripts/check_views.py $$check $< $(VIEWS) > $$log 2>&1 || { status=1; tail -3 $$log; }; \
+	done; \
+	cat $(VIEWS)/check.txt; \
+	exit $$status
 
 # Each check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv, which the sign-off's record check compares with later.

@@ -17,10 +17,24 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(INPUT)
+set block [ord::get_db_block]
 set views $::env(VIEWS)
 file mkdir $views
 
+# SHIFT MODE
+# OpenSTA can't take the port delays of one mode off for the other's, so the shift SDC is written in a
+# session of its own, on the SPEF that the same corner's session wrote before.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  read_spef $views/tmu_$process.spef
+  set ::clock_tree_built 1
+  source constraints/tmu_shift.sdc
+  write_sdc -no_timestamp $views/tmu_shift.sdc
+  puts "wrote $views/tmu_shift.sdc"
+  exit
+}
+
 # PARASITICS
+# The kit has one set of extraction rules, so the SPEF of every corner is the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/tmu_$process.spef
@@ -31,12 +45,258 @@ read_spef $views/tmu_$process.spef
 set ::clock_tree_built 1
 set ::hand_off_views 1
 source constraints/tmu_func.sdc
-write_timing_model -library_name tmu_$process $views/tmu_$process.lib
-
-# NETLIST, ABSTRACT AND CONSTRAINTS
 if {$process eq "TT"} {
-  write_abstract_lef -bloat_occupied_layers $views/tmu.lef
-  write_verilog $views/tmu.v
-  write_sdc -no_timestamp $views/tmu.sdc
+  write_sdc -no_timestamp $views/tmu_func.sdc
+}
+
+# TIMING MODEL
+suppress_message STA 1010
+set liberty $views/tmu_$process.lib
+write_timing_model -library_name tmu_$process $liberty
+set channel [open $liberty]
+set lines [split [string trimright [read $channel]] "\n"]
+close $channel
+set header [join [lrange $lines 0 30] "\n"]
+foreach {unit pattern} {
+  ps {time_unit\s*:\s*"1ps"}
+  fF {capacitive_load_unit\s*\(1,fF\)}
+  pW {leakage_power_unit\s*:\s*1pW}
+} {
+  if {![regexp $pattern $header]} { error "the timing model is not in $unit" }
+}
+
+# DERATED ARCS
+# write_timing_model leaves the SDC's cell delay derates out (its net derates are in). Each setup, hold and
+# clock-to-output value is therefore taken again from the worst path of its arc, counted as the model
+# counts it: data delay from the pin less the capture clock's latency plus the setup time, and the reverse
+# for hold, both without uncertainty. Each point of a clock-to-output table is timed at its own load.
+proc check_margin {port clock check edge transition} {
+  set to [expr {$edge eq "rising" ? "-rise_to" : "-fall_to"}]
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set worst ""
+  foreach end [find_timing_paths -${transition}_from [get_ports $port] $to [get_clocks $clock] -path_delay $delay] {
+    if {![$end is_check]} continue
+    set points [get_property $end points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set latency [sta::time_sta_ui [$end target_clk_delay]]
+    set margin [sta::time_sta_ui [$end margin]]
+    set value [expr {$check eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
+    if {$worst eq "" || $value > $worst} { set worst $value }
+  }
+  return $worst
+}
+
+proc clock_to_output {port clock edge transition} {
+  set from [expr {$edge eq "rising" ? "-rise_from" : "-fall_from"}]
+  set launch [sta::time_sta_ui [[sta::find_clock $clock] time [expr {$edge eq "rising" ? "rise" : "fall"}]]]
+  set worst ""
+  foreach end [find_timing_paths $from [get_clocks $clock] -${transition}_to [get_ports $port] -path_delay max] {
+    set value [expr {[sta::time_sta_ui [$end data_arrival_time]] - $launch}]
+    if {$worst eq "" || $value > $worst} { set worst $value }
+  }
+  return $worst
+}
+
+proc output_table {port clock edge transition loads} {
+  global output_tables
+  set key [list $port $clock $edge]
+  if {![info exists output_tables($key)]} {
+    set sdc_load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]
+    set times {}
+    foreach load $loads {
+      set_load $load [get_ports $port]
+      foreach rise_fall {rise fall} {
+        dict set times $rise_fall $load [clock_to_output $port $clock $edge $rise_fall]
+      }
+    }
+    set_load $sdc_load [get_ports $port]
+    set output_tables($key) $times
+  }
+  return [lmap load $loads { dict get $output_tables($key) $transition $load }]
+}
+
+set derated {}
+set kept {}
+set count 0
+set largest 0.0
+set moved ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set related ""; set type "" }
+  regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+  regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+  regexp {^\s*(\w+_constraint|cell_rise|cell_fall|\w+_transition)\(} $line -> table
+  regexp {^\s*index_1\("([^"]+)"\)} $line -> index
+  if {![regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head numbers tail]} {
+    lappend derated $line
+    continue
+  }
+  set numbers [string map {, " "} $numbers]
+  set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
+  set value ""
+  if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check edge] && [string match *_constraint $table]} {
+    if {[llength $numbers] != 1} { error "$pin has a $type table, not a single value" }
+    set value [check_margin $pin $related $check $edge $transition]
+    if {$value ne ""} {
+      if {abs($value - [lindex $numbers 0]) > $largest} {
+        set largest [expr {abs($value - [lindex $numbers 0])}]
+        set moved "$pin $type $table [lindex $numbers 0] to [format %.2f $value]"
+      }
+      set numbers [list [format %.5f $value]]
+    }
+  } elseif {[regexp {^(rising|falling)_edge$} $type -> edge] && [string match cell_* $table]} {
+    set loads [string map {, " "} $index]
+    set values [output_table $pin $related $edge $transition $loads]
+    if {"" ni $values} {
+      set value [lindex $values 0]
+      foreach load $loads number $numbers timed $values {
+        if {abs($timed - $number) > $largest} {
+          set largest [expr {abs($timed - $number)}]
+          set moved "$pin $type $table at $load fF $number to [format %.2f $timed]"
+        }
+      }
+      set numbers [lmap timed $values { format %.5f $timed }]
+    }
+  } elseif {[string match *_transition $table] || [string match *clock_tree_path $type]} {
+    set value unchanged
+  }
+  if {$value eq ""} {
+    lappend kept "$pin $type $table"
+  } elseif {$value ne "unchanged"} {
+    incr count
+  }
+  lappend derated "$head[join $numbers ,]$tail"
+}
+puts "derated $count tables, the most $moved; left as written: [llength $kept]"
+foreach arc [lrange $kept 0 19] { puts "  left as written: $arc" }
+set lines $derated
+
+# PORT LIMITS, AREA, LEAKAGE AND SUPPLIES
+# The slew limit of an input is that of the pins it drives. The load limit of an output is its driver's,
+# less the wire and pins inside the block, so the SDC's port loads are taken off first.
+proc worst_limit {net check} {
+  sta::redirect_string_begin
+  report_check_types -max_$check -net $net -verbose
+  set report [sta::redirect_string_end]
+  set name [string map {_ " "} $check]
+  if {![regexp -line "^max $name\[ \t\]+(\[-0-9.\]+)" $report -> limit] ||
+      ![regexp -line "^$name\[ \t\]+(\[-0-9.\]+)" $report -> present]} {
+    return {}
+  }
+  return [list $limit $present]
+}
+
+set_load 0 [all_outputs]
+set_load 0 [all_inputs]
+set limits {}
+set unlimited {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set net [get_nets [[$bterm getNet] getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set found [worst_limit $net slew]
+    if {[llength $found]} { dict set limits [$bterm getName] "max_transition : [lindex $found 0];" }
+  } else {
+    set found [worst_limit $net capacitance]
+    if {[llength $found]} {
+      dict set limits [$bterm getName] "max_capacitance : [format %.3f [expr {[lindex $found 0] - [lindex $found 1]}]];"
+    }
+  }
+  if {![llength $found]} { lappend unlimited [$bterm getName] }
+}
+puts "no slew or load limit on [llength $unlimited] ports, unused inputs or tied outputs that STA leaves unchecked:"
+puts "  $unlimited"
+set power [sta::design_power [sta::cmd_scene]]
+set leakage [expr {[lindex $power 2] * 1e12}]
+set area [expr {[[$block getDieArea] dx] * [[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])**2}]
+
+# write_timing_model gives the area of the cells, no leakage, and the supplies as signal inputs. The area
+# written is the die's and the leakage that of every cell at this corner, and VDD and VSS become supply pins.
+set finished {}
+set current ""
+set skip 0
+foreach line $lines {
+  if {$skip} {
+    if {[regexp {^\s*\}} $line]} { set skip 0 }
+    continue
+  }
+  if {[regexp {^(\s*)nom_voltage\s*:\s*(\S+);} $line -> indent voltage]} {
+    lappend finished $line "${indent}voltage_map (VDD, $voltage);" "${indent}voltage_map (VSS, 0);"
+  } elseif {[regexp {^(\s*)area\s*:} $line -> indent]} {
+    lappend finished "${indent}area : [format %.3f $area];" "${indent}cell_leakage_power : [format %.1f $leakage];"
+  } elseif {[regexp {^(\s*)pin\("(VDD|VSS)"\)} $line -> indent supply]} {
+    set type [expr {$supply eq "VDD" ? "primary_power" : "primary_ground"}]
+    lappend finished "${indent}pg_pin(\"$supply\") \{" "${indent}  voltage_name : $supply;" \
+      "${indent}  pg_type : $type;" "${indent}\}"
+    set skip 1
+  } elseif {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent pin]} {
+    lappend finished $line
+    set current $pin
+  } elseif {[regexp {^(\s*)bus\(} $line]} {
+    lappend finished $line
+    set current ""
+  } elseif {[regexp {^(\s*)direction\s*:} $line -> indent] && $current ne ""} {
+    lappend finished $line
+    if {[dict exists $limits $current]} { lappend finished "${indent}[dict get $limits $current]" }
+    lappend finished "${indent}related_power_pin : VDD;" "${indent}related_ground_pin : VSS;"
+    set current ""
+  } else {
+    lappend finished $line
+  }
+}
+set channel [open $liberty w]
+puts $channel [join $finished "\n"]
+close $channel
+puts "wrote $liberty: area [format %.1f $area] um2, leakage [format %.3f [expr {$leakage * 1e-6}]] uW"
+
+# ABSTRACT
+# write_abstract_lef blocks M9 over the whole outline, the supply straps included. That blockage is cut back
+# to the gaps between the straps, clear of them by the spacing that a strap of their width and length needs,
+# so that the top's straps can land on the pins.
+if {$process eq "TT"} {
+  set lef $views/tmu.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set layer [[ord::get_db_tech] findLayer M9]
+  set die [$block getDieArea]
+  set keepouts {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        set width [expr {min([$box getDX], [$box getDY])}]
+        set spacing [$layer getSpacing $width [expr {max([$box getDX], [$box getDY])}]]
+        lappend keepouts [list [expr {max([$box xMin] - $spacing, [$die xMin])}] [expr {[$box yMin] - $spacing}] \
+          [expr {min([$box xMax] + $spacing, [$die xMax])}] [expr {[$box yMax] + $spacing}]]
+      }
+    }
+  }
+  set edges [list [$die xMin] [$die xMax]]
+  foreach keepout $keepouts { lappend edges [lindex $keepout 0] [lindex $keepout 2] }
+  set edges [lsort -integer -unique $edges]
+  set micron [$block getDbUnitsPerMicron]
+  set rects {}
+  foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    set y [$die yMin]
+    foreach keepout [lsort -integer -index 1 $keepouts] {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$kx0 > $x0 || $kx1 < $x1} continue
+      if {$ky0 > $y} { lappend rects [list $x0 $y $x1 $ky0] }
+      set y [expr {max($y, $ky1)}]
+    }
+    if {$y < [$die yMax]} { lappend rects [list $x0 $y $x1 [$die yMax]] }
+  }
+  set obstruction "    LAYER M9 ;\n"
+  foreach rect $rects {
+    append obstruction "     RECT  [join [lmap value $rect { expr {$value / double($micron)} }]] ;\n"
+  }
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\n    LAYER M9 ;\n(     RECT [^\n]*\n)+(  END\n)} $text "\n$obstruction\\2" text]} {
+    error "no M9 blockage at the end of the abstract's OBS"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "wrote $lef with [llength $rects] M9 blockages between the supply straps"
 }
 puts "wrote the $process views in $views"
