@@ -5,7 +5,7 @@
 MODE_SDC ?= constraints/tmu_func.sdc
 BACKEND_REPORTS := $(BUILD)/reports/backend
 
-.PHONY: cts groute droute fill final
+.PHONY: cts groute droute eco fill final pictures
 
 STAMP_FILES_cts = $(FLOW)/8_place.odb flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl $(MODE_SDC)
 cts: $(FLOW)/9_cts.odb
@@ -27,11 +27,19 @@ $(FLOW)/11_droute.odb: $(BUILD)/stamps/droute.sum
 	$(call run_stage,flow/detail_route.tcl,11_droute,INPUT=$(FLOW)/10_groute.odb OUTPUT=$@ SDC=$(MODE_SDC) REPORTS=$(BACKEND_REPORTS) THREADS=$(THREADS))
 $(BUILD)/stamps/droute.sum: $(FLOW)/10_groute.odb
 
-STAMP_FILES_fill = $(FLOW)/11_droute.odb flow/libraries.tcl flow/fill.tcl
+# The ECO stage repairs the last violations on the routed database and reroutes only the nets it touched.
+STAMP_VARS_eco = $(THREADS)
+STAMP_FILES_eco = $(FLOW)/11_droute.odb flow/corners.tcl flow/eco.tcl $(MODE_SDC)
+eco: $(FLOW)/11_eco.odb
+$(FLOW)/11_eco.odb: $(BUILD)/stamps/eco.sum
+	$(call run_stage,flow/eco.tcl,11_eco,INPUT=$(FLOW)/11_droute.odb OUTPUT=$@ SDC=$(MODE_SDC) REPORTS=$(BACKEND_REPORTS) THREADS=$(THREADS))
+$(BUILD)/stamps/eco.sum: $(FLOW)/11_droute.odb
+
+STAMP_FILES_fill = $(FLOW)/11_eco.odb flow/libraries.tcl flow/fill.tcl
 fill: $(FLOW)/12_fill.odb
 $(FLOW)/12_fill.odb: $(BUILD)/stamps/fill.sum
-	$(call run_stage,flow/fill.tcl,12_fill,INPUT=$(FLOW)/11_droute.odb OUTPUT=$@)
-$(BUILD)/stamps/fill.sum: $(FLOW)/11_droute.odb
+	$(call run_stage,flow/fill.tcl,12_fill,INPUT=$(FLOW)/11_eco.odb OUTPUT=$@)
+$(BUILD)/stamps/fill.sum: $(FLOW)/11_eco.odb
 
 # The final stage also writes 13_final.def, 13_final.v and 13_final.gds beside the database.
 STAMP_FILES_final = $(FLOW)/12_fill.odb flow/libraries.tcl flow/final.tcl
@@ -39,3 +47,11 @@ final: $(FLOW)/13_final.odb
 $(FLOW)/13_final.odb: $(BUILD)/stamps/final.sum
 	$(call run_stage,flow/final.tcl,13_final,INPUT=$(FLOW)/12_fill.odb OUTPUT=$@)
 $(BUILD)/stamps/final.sum: $(FLOW)/12_fill.odb
+
+# PICTURES
+# The final layout and the congestion map at global route, small enough to commit to runs/.
+pictures: $(FLOW)/13_final.odb
+	mkdir -p $(BUILD)/reports/final
+	$(call run_stage,flow/geometry.tcl,13_geometry,INPUT=$< GEOMETRY=$(BUILD)/reports/final/geometry.tsv)
+	klayout -b -rd geometry=$(BUILD)/reports/final/geometry.tsv -rd picture=$(BUILD)/reports/final/layout.png -r flow/picture.py
+	convert $(BACKEND_REPORTS)/congestion.png -resize 900x -colors 64 $(BUILD)/reports/final/congestion.png
