@@ -102,13 +102,19 @@ reset window, each row and completion exactly once) are active in all bench runs
        counted in the cell and area estimates.
      - hold at FF after clock tree synthesis. Run 7, routed and extracted: all 744 timed
        macro inputs meet hold at FF, worst +3.4 ps (``flow/report_macro_hold.tcl``), and
-       sign-off's hold passes at every corner (+0.6 ps at FF). The block as a whole took
-       3,314 hold cells after the tree and 211 at global route, against the 880 budgeted
-       here. By what they feed (``flow/report_hold_cells.tcl`` on run 7): 1,293 sit before
-       the input pins' buffers, since the ports' minimum input delay is 0 at the mean clock
-       arrival, 599 before flop data inputs, 425 before scan inputs, 54 before bank inputs
-       and 1,166 before other logic, 365 of it behind the bank outputs. The overrun
-       is open
+       sign-off's hold passes at every corner. Runs 8 and 9 took 3,442 hold cells after
+       the tree and 252 at global route, against the 880 budgeted here, and the overrun
+       stays open. Read on run 9's tree: 1,284 sit before the input pins' buffers, since
+       the ports' minimum input delay is 0 at the mean clock arrival, and they stay. 520 of
+       the 598 counted before flop data inputs are also port paths (ld_data, ld_tile and
+       ld_row into the load port's input rows, with the hold cell after the pin's buffer),
+       and the other 78 run from the tile banks' data registers into the operand row group,
+       which the group balance delays by about 22 ps. Of the 329 before scan inputs, 319
+       sit on chain links between two clock leaves, where the shift path sees the leaves'
+       skew. Restitching each chain leaf by leaf after the tree (run 10, a trial of commit
+       ff20d53) left 42 there and 3,172 hold cells after the tree in all, but its setup
+       after global-route repair fell from -21.7 to -39.9 ps, so the release flow keeps
+       run 9's chains. The ECO stage's 25 hold swaps add no cell.
    * - R11
      - Eight banks take 133.8 of 186 um. Eight separate channels with 2 um halos left
        20 um of rows for 73 scan flops, a clock gate and hold cells per bank, and nothing

@@ -765,6 +765,27 @@ gcells, and a run is taken on to detailed routing only from a global route with 
 ``check_antennas`` after detailed routing for the record and repairs nothing, and the
 sign-off antenna check has nothing to judge.
 
+ECO on the routed database
+--------------------------
+
+The routed block keeps 10 ps of setup at SS and 5 ps of hold at FF over the 25 ps and 8 ps
+uncertainties, for the hand-off and for later changes. The ECO stage after detailed routing
+reaches them in this order, the cheapest change first:
+
+- Vt swaps toward a faster flavour on the setup paths below 10 ps, and toward a slower one
+  on the hold paths below 6 ps at FF. The L, R and SL flavours of a cell share footprint and
+  pins, so no cell moves and no wire changes. A hold swap is kept only if no setup path
+  through the cell falls below 10 ps at SS.
+- Sizing for the remaining setup and hold buffers for the remaining hold, legalized with
+  every other cell locked. Only the nets whose pins changed are routed again, and every
+  other wire is kept.
+
+The stage stops with an error if more than 2% of the nets would be routed again or if a
+routing marker remains. The detailed router visits the whole block on each pass even for a
+few nets, so a routed ECO costs about as much as a full route. Extraction and the resizer
+rewrite the wires they read, so the stage keeps a copy of every wire around both and puts
+it back.
+
 Clock tree
 ==========
 
@@ -824,6 +845,15 @@ buffer cannot move up. The port budgets below carry 15 ps for the spread of port
 register arrivals around their mean, which run 7 meets to within half a picosecond, far
 inside sign-off's 45.5 ps. Hold repair after the tree took 3,314 buffers (8,376 in run 3,
 5,673 in run 4).
+
+The 18.5 ps group comes from the balance's step. Its group was 8.9 ps early in the first
+round, the buffer it got moved it about 27 ps, and a group given a buffer is never pulled
+back. Run 10, a trial of commit ff20d53 on run 9's placement, balanced against each round's
+mean, used a BUFx3 step (22 ps at SS) and took back a buffer that overshot. Its worst group
+came to 10.2 ps, and restitching the scan chains leaf by leaf after the tree brought the
+hold cells after the tree from 3,442 to 3,172. Its setup after global-route repair fell
+from -21.7 to -39.9 ps, and it was stopped before routing, so the release flow keeps the
+earlier balance and its 18.5 ps against the 15 ps target.
 
 Budgets
 =======

@@ -104,6 +104,16 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 9,023
 
+   * - 10
+     - ff20d53 (trial: scan chains by clock leaf, balance step), clean checkout, ``make final``
+     - global route (stopped)
+     - -39.9
+     - -272.5
+     - +10.0 (FF)
+     - 0
+     - `-`
+     - `-`
+
 Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
@@ -115,3 +125,4 @@ Records:
 - `run8_buffers.rst`: output buffers and the slew margin; every design check passes.
 - `run7_full.rst`: the first full pass from a clean checkout to GDS and sign-off, with the verdict of each check.
 - `run9_signoff.rst`: the first SIGNOFF PASS, with its worst paths in `run9_paths.txt`.
+- `run10_tree_trial.rst`: scan chains restitched by clock leaf and a finer group balance, stopped at global route.
