@@ -151,10 +151,11 @@ ci:
 # SIGN-OFF
 # Every stage to GDS, the sign-off command on the result, then the project's own checks.
 # HAND-OFF VIEWS
-# SPEF and a Liberty model for each corner, each corner in a session of its own, with the abstract LEF and the
-# functional SDC from the typical one, then the shift SDC, GDS, netlist and scan chain list. Each view is then
-# checked against the final database. Every check runs even when an earlier one fails, and the target fails if
-# any did. The figures are in build/views/check.txt.
+# SPEF and a late and an early Liberty model for each corner, each corner in a session of its own, with the
+# abstract LEF and the functional SDC from the typical one, then the shift SDC, GDS, netlist and scan chain list.
+# Each view is then checked against the final database. Every check runs even when an earlier one fails, and the
+# target fails if any did. The figures are in build/views/check.txt. The routing stage's stamp holds the thread
+# count, so the views are made with the THREADS of the run they read, or make routes the block again.
 VIEWS := $(BUILD)/views
 views: $(FLOW)/13_final.odb
 	for process in SS TT FF; do \

@@ -70,6 +70,11 @@ foreach {unit pattern} {
 # clock-to-output value is therefore taken again from the worst path of its arc, counted as the model
 # counts it: data delay from the pin less the capture clock's latency plus the setup time, and the reverse
 # for hold, both without uncertainty. Each point of a clock-to-output table is timed at its own load.
+# The model has the late clock-to-output only, which a top's hold check would take as the early one too.
+# A second library, the early view, has the earliest arrival of each arc instead. Its setup and hold are
+# the late view's, which already pair the late data path with the early capture clock for setup and the
+# reverse for hold. A top reads the two of a corner as read_liberty -max tmu_SS.lib and
+# read_liberty -min tmu_SS_early.lib.
 proc check_margin {port clock check edge transition} {
   set to [expr {$edge eq "rising" ? "-rise_to" : "-fall_to"}]
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -86,18 +91,20 @@ proc check_margin {port clock check edge transition} {
   return $worst
 }
 
-proc clock_to_output {port clock edge transition} {
+proc clock_to_output {port clock edge transition path_delay} {
   set from [expr {$edge eq "rising" ? "-rise_from" : "-fall_from"}]
   set launch [sta::time_sta_ui [[sta::find_clock $clock] time [expr {$edge eq "rising" ? "rise" : "fall"}]]]
   set worst ""
-  foreach end [find_timing_paths $from [get_clocks $clock] -${transition}_to [get_ports $port] -path_delay max] {
+  set ends [find_timing_paths $from [get_clocks $clock] -${transition}_to [get_ports $port] -path_delay $path_delay]
+  foreach end $ends {
     set value [expr {[sta::time_sta_ui [$end data_arrival_time]] - $launch}]
-    if {$worst eq "" || $value > $worst} { set worst $value }
+    if {$worst eq "" || ($path_delay eq "max" ? $value > $worst : $value < $worst)} { set worst $value }
   }
   return $worst
 }
 
-proc output_table {port clock edge transition loads} {
+# Both the late and the early path are timed at each load, so that the load is set once for the two views.
+proc output_table {port clock edge transition path_delay loads} {
   global output_tables
   set key [list $port $clock $edge]
   if {![info exists output_tables($key)]} {
@@ -105,21 +112,25 @@ proc output_table {port clock edge transition loads} {
     set times {}
     foreach load $loads {
       set_load $load [get_ports $port]
-      foreach rise_fall {rise fall} {
-        dict set times $rise_fall $load [clock_to_output $port $clock $edge $rise_fall]
+      foreach delay {max min} {
+        foreach rise_fall {rise fall} {
+          dict set times $delay $rise_fall $load [clock_to_output $port $clock $edge $rise_fall $delay]
+        }
       }
     }
     set_load $sdc_load [get_ports $port]
     set output_tables($key) $times
   }
-  return [lmap load $loads { dict get $output_tables($key) $transition $load }]
+  return [lmap load $loads { dict get $output_tables($key) $path_delay $transition $load }]
 }
 
 set derated {}
+set early {}
 set kept {}
 set count 0
 set largest 0.0
 set moved ""
+set spread ""
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set related ""; set type "" }
   regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
@@ -128,9 +139,11 @@ foreach line $lines {
   regexp {^\s*index_1\("([^"]+)"\)} $line -> index
   if {![regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head numbers tail]} {
     lappend derated $line
+    lappend early $line
     continue
   }
   set numbers [string map {, " "} $numbers]
+  set early_numbers ""
   set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
   set value ""
   if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check edge] && [string match *_constraint $table]} {
@@ -145,7 +158,20 @@ foreach line $lines {
     }
   } elseif {[regexp {^(rising|falling)_edge$} $type -> edge] && [string match cell_* $table]} {
     set loads [string map {, " "} $index]
-    set values [output_table $pin $related $edge $transition $loads]
+    set values [output_table $pin $related $edge $transition max $loads]
+    set early_values [output_table $pin $related $edge $transition min $loads]
+    if {"" in $early_values} {
+      lappend kept "$pin $type $table, early view"
+      set early_numbers $numbers
+    } else {
+      foreach load $loads late $values timed $early_values {
+        if {$late ne "" && ($spread eq "" || $late - $timed > [lindex $spread 0])} {
+          set spread [list [expr {$late - $timed}] \
+            "$pin $type $table at $load fF [format %.2f $late] and [format %.2f $timed]"]
+        }
+      }
+      set early_numbers [lmap timed $early_values { format %.5f $timed }]
+    }
     if {"" ni $values} {
       set value [lindex $values 0]
       foreach load $loads number $numbers timed $values {
@@ -164,11 +190,13 @@ foreach line $lines {
   } elseif {$value ne "unchanged"} {
     incr count
   }
+  if {$early_numbers eq ""} { set early_numbers $numbers }
   lappend derated "$head[join $numbers ,]$tail"
+  lappend early "$head[join $early_numbers ,]$tail"
 }
 puts "derated $count tables, the most $moved; left as written: [llength $kept]"
 foreach arc [lrange $kept 0 19] { puts "  left as written: $arc" }
-set lines $derated
+puts "early view: late less early at most [format %.2f [lindex $spread 0]] ps, [lindex $spread 1]"
 
 # PORT LIMITS, AREA, LEAKAGE AND SUPPLIES
 # The slew limit of an input is that of the pins it drives. The load limit of an output is its driver's,
@@ -211,42 +239,53 @@ set area [expr {[[$block getDieArea] dx] * [[$block getDieArea] dy] / double([$b
 
 # write_timing_model gives the area of the cells, no leakage, and the supplies as signal inputs. The area
 # written is the die's and the leakage that of every cell at this corner, and VDD and VSS become supply pins.
-set finished {}
-set current ""
-set skip 0
-foreach line $lines {
-  if {$skip} {
-    if {[regexp {^\s*\}} $line]} { set skip 0 }
-    continue
+set pair "read_liberty -max tmu_$process.lib and read_liberty -min tmu_${process}_early.lib"
+set libraries [list \
+  $liberty tmu_$process $derated "Late (max) view of tmu at $process. A top reads it with its early view: $pair." \
+  $views/tmu_${process}_early.lib tmu_${process}_early $early \
+  "Early (min) view of tmu at $process. A top reads it with its late view: $pair."]
+foreach {liberty name lines note} $libraries {
+  set finished {}
+  set current ""
+  set skip 0
+  foreach line $lines {
+    if {$skip} {
+      if {[regexp {^\s*\}} $line]} { set skip 0 }
+      continue
+    }
+    if {[regexp {^library\s*\(} $line]} {
+      lappend finished "library ($name) \{"
+    } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
+      lappend finished "${indent}comment : \"$note\";"
+    } elseif {[regexp {^(\s*)nom_voltage\s*:\s*(\S+);} $line -> indent voltage]} {
+      lappend finished $line "${indent}voltage_map (VDD, $voltage);" "${indent}voltage_map (VSS, 0);"
+    } elseif {[regexp {^(\s*)area\s*:} $line -> indent]} {
+      lappend finished "${indent}area : [format %.3f $area];" "${indent}cell_leakage_power : [format %.1f $leakage];"
+    } elseif {[regexp {^(\s*)pin\("(VDD|VSS)"\)} $line -> indent supply]} {
+      set type [expr {$supply eq "VDD" ? "primary_power" : "primary_ground"}]
+      lappend finished "${indent}pg_pin(\"$supply\") \{" "${indent}  voltage_name : $supply;" \
+        "${indent}  pg_type : $type;" "${indent}\}"
+      set skip 1
+    } elseif {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent pin]} {
+      lappend finished $line
+      set current $pin
+    } elseif {[regexp {^(\s*)bus\(} $line]} {
+      lappend finished $line
+      set current ""
+    } elseif {[regexp {^(\s*)direction\s*:} $line -> indent] && $current ne ""} {
+      lappend finished $line
+      if {[dict exists $limits $current]} { lappend finished "${indent}[dict get $limits $current]" }
+      lappend finished "${indent}related_power_pin : VDD;" "${indent}related_ground_pin : VSS;"
+      set current ""
+    } else {
+      lappend finished $line
+    }
   }
-  if {[regexp {^(\s*)nom_voltage\s*:\s*(\S+);} $line -> indent voltage]} {
-    lappend finished $line "${indent}voltage_map (VDD, $voltage);" "${indent}voltage_map (VSS, 0);"
-  } elseif {[regexp {^(\s*)area\s*:} $line -> indent]} {
-    lappend finished "${indent}area : [format %.3f $area];" "${indent}cell_leakage_power : [format %.1f $leakage];"
-  } elseif {[regexp {^(\s*)pin\("(VDD|VSS)"\)} $line -> indent supply]} {
-    set type [expr {$supply eq "VDD" ? "primary_power" : "primary_ground"}]
-    lappend finished "${indent}pg_pin(\"$supply\") \{" "${indent}  voltage_name : $supply;" \
-      "${indent}  pg_type : $type;" "${indent}\}"
-    set skip 1
-  } elseif {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent pin]} {
-    lappend finished $line
-    set current $pin
-  } elseif {[regexp {^(\s*)bus\(} $line]} {
-    lappend finished $line
-    set current ""
-  } elseif {[regexp {^(\s*)direction\s*:} $line -> indent] && $current ne ""} {
-    lappend finished $line
-    if {[dict exists $limits $current]} { lappend finished "${indent}[dict get $limits $current]" }
-    lappend finished "${indent}related_power_pin : VDD;" "${indent}related_ground_pin : VSS;"
-    set current ""
-  } else {
-    lappend finished $line
-  }
+  set channel [open $liberty w]
+  puts $channel [join $finished "\n"]
+  close $channel
+  puts "wrote $liberty: area [format %.1f $area] um2, leakage [format %.3f [expr {$leakage * 1e-6}]] uW"
 }
-set channel [open $liberty w]
-puts $channel [join $finished "\n"]
-close $channel
-puts "wrote $liberty: area [format %.1f $area] um2, leakage [format %.3f [expr {$leakage * 1e-6}]] uW"
 
 # ABSTRACT
 # write_abstract_lef blocks M9 over the whole outline, the supply straps included. That blockage is cut back

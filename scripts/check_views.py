@@ -1,13 +1,14 @@
 """Hold the hand-off views against the final database they were written from.
 
 Run inside OpenROAD's Python, from the project's root:
-  openroad -python -exit scripts/check_views.py timing PROCESS DATABASE VIEWS [LIBERTY]
+  openroad -python -exit scripts/check_views.py timing PROCESS DATABASE VIEWS [LIBERTY [EARLY_LIBERTY]]
   openroad -python -exit scripts/check_views.py layout DATABASE VIEWS [LEF] [NETLIST]
 Figures are printed and added to VIEWS/check.txt.
 
 Seen to fail on copies of run 9's views, each on its one fault: ld_data[5] moved 0.096 um east in the LEF,
-ld_data[0]'s setup for a rising input raised by 3 ps in the SS Liberty, and the SI nets of the 1000th and
-5000th scan flops swapped in the netlist (against both the sign-off netlist and the database).
+ld_data[0]'s setup for a rising input raised by 3 ps in the SS Liberty, st_data[0]'s rising clock-to-output at
+5.76 fF raised by 5 ps in the SS early Liberty, the SS early Liberty left out, and the SI nets of the 1000th
+and 5000th scan flops swapped in the netlist (against both the sign-off netlist and the database).
 """
 import hashlib
 import os
@@ -127,9 +128,9 @@ def tie_driven(net):
     return False
 
 
-def check_timing(process, database, views, liberty):
+def check_timing(process, database, views, liberty, early_liberty):
     sdc_view = [f"{views}/tmu_func.sdc"] if process == "TT" else []
-    if missing([database, liberty, f"{views}/tmu_{process}.spef"] + sdc_view):
+    if missing([database, liberty, early_liberty, f"{views}/tmu_{process}.spef"] + sdc_view):
         return finish(views, f"{process} timing view")
     tech = Tech()
     design = Design(tech)
@@ -208,8 +209,11 @@ def check_timing(process, database, views, liberty):
 
     cell = read_liberty(liberty)
     pins = cell["pins"]
-    say(f"{process}: {liberty} against report_checks on {database} with {views}/tmu_{process}.spef "
-        f"and {sdc} (no port drivers); tolerance {ARC_PS} ps, {TABLE_PS} ps between a table's loads")
+    early_cell = read_liberty(early_liberty)
+    early_pins = early_cell["pins"]
+    say(f"{process}: {liberty} and {early_liberty} against report_checks on {database} with "
+        f"{views}/tmu_{process}.spef and {sdc} (no port drivers); tolerance {ARC_PS} ps, {TABLE_PS} ps between "
+        f"a table's loads")
 
     # Contents
     for key in ("area", "cell_leakage_power"):
@@ -261,6 +265,29 @@ def check_timing(process, database, views, liberty):
         f"tied outputs {counts['tied']}, held by case analysis {sorted(constant)}; area {cell.get('area', 0):.1f} um2, "
         f"leakage {cell.get('cell_leakage_power', 0) * 1e-6:.3f} uW")
 
+    # Early view
+    # OpenSTA pairs a min library with its max one by cell, pin and arc, so the early view must have the late
+    # view's pins, arcs, tables and constraints, and differ in its clock-to-output values only.
+    def outline(pins_of):
+        return {name: ({key: value for key, value in pin.items() if key != "arcs"},
+                       {(related, kind): {table: values[0] if kind.endswith("_edge") and table.startswith("cell_")
+                                          else values
+                                          for table, values in tables.items() if table not in ("related", "type")}
+                        for (related, kind), tables in pin["arcs"].items()})
+                for name, pin in pins_of.items()}
+
+    late_outline = outline(pins)
+    early_outline = outline(early_pins)
+    differ = sorted(name for name in set(late_outline) | set(early_outline)
+                    if late_outline.get(name) != early_outline.get(name))
+    for name in differ[:5]:
+        fail(f"{process}: {name} differs between {liberty} and {early_liberty} in more than clock-to-output")
+    for key in ("area", "cell_leakage_power"):
+        if cell.get(key) != early_cell.get(key):
+            fail(f"{process}: the early view's {key} is {early_cell.get(key)}, the late view's {cell.get(key)}")
+    say(f"{process}: early view against the late view: {len(differ)} of {len(late_outline)} pins differ in more than "
+        f"clock-to-output")
+
     # Pin capacitance
     # The path report gives an input pin the wire and pins inside the block, without the SDC's load. The
     # Liberty has the larger of the rising and falling input's.
@@ -307,11 +334,13 @@ def check_timing(process, database, views, liberty):
             fail(f"{process}: {port} has no setup or hold arc")
 
     # Clock to output
+    # The late view against the latest arrival, the early view against the earliest.
     for port in OUTPUT_PORTS:
         arcs = pins.get(port, {}).get("arcs", {})
         edges = [(related, arc) for (related, kind), arc in arcs.items() if kind == "rising_edge"]
-        if not edges:
-            fail(f"{process}: {port} has no clock-to-output arc")
+        early_arc = early_pins.get(port, {}).get("arcs", {}).get((edges[0][0], "rising_edge")) if edges else None
+        if not edges or early_arc is None:
+            fail(f"{process}: {port} has no clock-to-output arc in both views")
             continue
         related, arc = edges[0]
         sdc_load = float(tcl(f"sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports {{{port}}}] max]"))
@@ -322,13 +351,17 @@ def check_timing(process, database, views, liberty):
                 timed = clock_to_output(report(arguments + " -path_delay max"))
                 modelled = interpolate(arc[f"cell_{transition}"], load)
                 compare(f"{port} {transition} at {load:g} fF ({related})", modelled, timed, TABLE_PS)
-                if load == sdc_load:
-                    early = clock_to_output(report(arguments + " -path_delay min"))
-                    say(f"{'':42s} {'early':>9s} {early:9.2f}")
+                timed = clock_to_output(report(arguments + " -path_delay min"))
+                modelled = interpolate(early_arc[f"cell_{transition}"], load)
+                compare(f"{port} {transition} at {load:g} fF early", modelled, timed, TABLE_PS)
         tcl(f"set_load {sdc_load} [get_ports {{{port}}}]")
-    tcl(f"read_liberty {liberty}")
-    say(f"{process}: OpenSTA reads {liberty} as {tcl('get_full_name [get_lib_cells */tmu]')} with "
-        f"{tcl('llength [get_lib_pins */tmu/*]')} pins")
+    pin_counts = []
+    for path, name in ((liberty, f"tmu_{process}"), (early_liberty, f"tmu_{process}_early")):
+        tcl(f"read_liberty {path}")
+        pin_counts.append(int(tcl(f"llength [get_lib_pins -quiet {name}/tmu/*]")))
+        say(f"{process}: OpenSTA reads {path} as {name}/tmu with {pin_counts[-1]} pins")
+    if not pin_counts[0] or pin_counts[0] != pin_counts[1]:
+        fail(f"{process}: OpenSTA reads {pin_counts[0]} pins in the late view, {pin_counts[1]} in the early view")
     return finish(views, f"{process} timing view")
 
 
@@ -569,10 +602,12 @@ def check_layout(database, views, lef, netlist):
 
 
 def main(arguments):
-    if arguments[:1] == ["timing"] and len(arguments) in (4, 5):
+    if arguments[:1] == ["timing"] and len(arguments) in (4, 5, 6):
         process, database, views = arguments[1:4]
-        liberty = arguments[4] if len(arguments) == 5 else f"{views}/tmu_{process}.lib"
-        check, title = (lambda: check_timing(process, database, views, liberty)), f"{process} timing view"
+        liberty = arguments[4] if len(arguments) > 4 else f"{views}/tmu_{process}.lib"
+        early_liberty = arguments[5] if len(arguments) > 5 else f"{views}/tmu_{process}_early.lib"
+        check, title = (lambda: check_timing(process, database, views, liberty, early_liberty)), \
+            f"{process} timing view"
     elif arguments[:1] == ["layout"] and len(arguments) in (3, 4, 5):
         database, views = arguments[1:3]
         lef = arguments[3] if len(arguments) > 3 else f"{views}/tmu.lef"
