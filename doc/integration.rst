@@ -5,46 +5,130 @@ Integration notes
 Rewarewa-TMU is delivered as one flat ASAP7 hard macro per core. Its long south edge faces
 the core's L1 data path, the west edge faces the core's issue logic and the east edge the
 configuration bus. The ports, handshakes and pin order are in the Interface description,
-and the sizes and budgets behind them in the specification.
+and the sizes and budgets behind them in the specification. The figures below come from
+the release run named in the README (run 11, commit f1264f9) unless a line names another.
 
 
 Outline and placement
 =====================
 
-The outline is frozen: the die is 203.958 x 128.25 um, long edge south, and the core is
-201.798 x 126.09 um, 1.08 um inside it. The abstract LEF that ``make views`` writes from the
-final database is the one to plan around. The edges carry:
+The outline is frozen: the die is 203.958 x 128.25 um (26,157.6 um2), long edge south, and
+the core is 201.798 x 126.09 um, 1.08 um inside the die on every side, so the block's own cells keep
+1.08 um from its edge. The block was built and checked unrotated (R0), and no other
+orientation was checked.
 
-- south, 1,044 pins: load and store rows, tags and handshakes, in the order of the
-  Interface description
-- west: issue, completion and scan
-- east: register port, cfg_clk and cfg_rst_n
-- north, middle: clk and rst_n
+=====  =====  ================================================  =====
+edge   pins   contents                                          layer
+=====  =====  ================================================  =====
+south  1,044  load and store rows, tags and handshakes          M5
+west   64     issue and completion, scan_en, scan_in, scan_out  M4
+east   77     register port, cfg_clk and cfg_rst_n              M4
+north  2      rst_n and clk, near the middle                    M5
+=====  =====  ================================================  =====
 
-The block uses M1 to M7 for signals and M8 and M9 for power, so the abstract
-blocks every layer over the outline apart from the M9 supply pins. No top-level wire may
-cross the block.
+The position of every pin is in the Pin order document, generated from the layout. The
+abstract LEF that ``make views`` writes is the one to plan around.
+
+Keep-outs:
+
+- No top-level wire or cell may enter the outline on M1 to M8. The abstract blocks those
+  layers over the whole block.
+- On M9 the abstract blocks everything but the block's supply pins, with 1.0 um of
+  clearance around them. The top's M9 supply straps may run over those pins (next
+  section), and no top-level signal may use M9 over the block.
+- The pins sit on the die edge, so the top's wires reach them from outside the outline.
 
 
-Clocks and resets
-=================
+Layers and supplies
+===================
 
-- clk is the core clock at 909 ps, and cfg_clk the configuration clock at 5 ns. They are
-  asynchronous, and no phase relation is needed.
-- The port budgets count from the mean clock arrival at the block's port registers, not
-  from the clk pin. The Liberty view carries the block's clock insertion delay, and the
-  top's tree must treat the clk pin as a sink with that delay so that the core's side of
-  each port path sees the budget of the Interface description.
-- rst_n and cfg_rst_n are asynchronous at the pins and synchronized inside. Each must stay
-  low for at least four cycles of its clock, and both clocks must run during reset,
-  because all flops have synchronous reset.
-- Either reset may be asserted alone. A core reset aborts all operations in the unit
-  without a completion, and leaves tile contents undefined. The core must drop the op_ids
-  it has outstanding and load or zero the tiles again. The register port keeps working
-  during a core reset. A configuration reset returns MODE to its reset value and leaves
-  running operations alone.
-- In scan shift both clocks run at 10 ns with scan_en high. There are 16 chains, chains 0
-  to 14 on clk and chain 15 on cfg_clk. scan_en must be low in functional mode.
+======  ===============================================================
+layers  use inside the block
+======  ===============================================================
+M1, M2  cell rails (VDD, VSS) and signals
+M2-M7   signal routing; clock routing on M4 to M7
+M5-M7   supply straps for the rows (M5 and M6 at 5.4 um, M7 at 10.8 um)
+M8, M9  supply only: 1.6 um straps at a 10.8 um pitch, offset 4.0 um
+======  ===============================================================
+
+VDD and VSS are the block's M9 straps, which are its supply pins in the LEF (19 shapes per
+rail, 1.6 um wide at a 10.8 um pitch). The chip's grid connects to them with M9 straps of
+the same pitch and offset laid over them, and makes no other supply connection.
+
+The static IR drop inside the block is 1.71% on VDD (11.9 mV of 0.7 V) and 1.65% on
+VSS, with the M9 pins held at the ideal supply. This is the block's share of the chip's
+budget, because drops add across levels: the drop of the chip's grid down to the block's
+M9 comes on top, so the chip must keep its own share within what remains of its limit. The
+drop was computed with the cell activity of the workload run and 3 mW for each tile bank and
+4 mW for each accumulator bank, since the banks' views carry no power.
+
+
+Clocks
+======
+
+clk is the core clock at 909 ps (1.1 GHz) and cfg_clk the configuration clock at 5 ns.
+They are asynchronous to each other, and every crossing between them is synchronized
+inside the block. The block has its own clock tree from each clock pin. The chip's tree
+must treat the clk pin as a sink with the insertion delay below, so that the core's side of
+each port path sees the budget of the Interface description. The Liberty views carry the
+same insertion in their arcs.
+
+===================================  ========  ========  ========
+mean clock arrival at the registers  SS        TT        FF
+===================================  ========  ========  ========
+clk                                  307.1 ps  229.4 ps  186.3 ps
+cfg_clk                              144.3 ps  105.8 ps  84.8 ps
+===================================  ========  ========  ========
+
+The registers on port paths lie within 15.4 ps of clk's mean arrival at every corner.
+In scan shift both clocks run at 10 ns (100 MHz) with scan_en high.
+
+
+Port timing
+===========
+
+The Liberty views (``tmu_SS.lib``, ``tmu_TT.lib``, ``tmu_FF.lib``) give the setup and hold of
+every input and the clock-to-output of every output against clk or cfg_clk at the pin, with
+the block's clock insertion in them. They were written from constraints without a driving
+cell, so the top's own drivers count once. Setup is taken with the late data path and the
+early capture clock, and hold with the early data path and the late capture clock. Some
+arcs of the release's views at 4 fF, the largest of rise and fall (the setup and hold of an
+input are counted from the clock edge at the clk pin, so a negative setup lets data arrive
+after that edge):
+
+============  =======  ===============  ======  ======  =====
+pin           clock    arc (ps)         SS      TT      FF
+============  =======  ===============  ======  ======  =====
+ld_data[0]    clk      hold             180.1   152.1   137.4
+ld_data[0]    clk      setup            -91.9   -90.7   -85.9
+ld_data[511]  clk      hold             202.9   166.7   145.8
+ld_data[511]  clk      setup            -121.1  -108.2  -96.2
+ld_valid      clk      hold             204.3   167.7   147.6
+ld_valid      clk      setup            -123.2  -106.0  -95.9
+op_code[0]    clk      hold             186.1   139.7   117.5
+op_code[0]    clk      setup            52.1    33.3    24.5
+reg_wdata[0]  cfg_clk  hold             54.9    47.1    45.8
+reg_wdata[0]  cfg_clk  setup            -6.6    -14.1   -16.4
+scan_in[0]    clk      hold             193.7   162.3   142.5
+scan_in[0]    clk      setup            -110.1  -98.3   -90.2
+cmp_valid     clk      clock-to-output  583.2   427.2   337.1
+op_ready      clk      clock-to-output  464.6   344.6   277.7
+reg_rdata[0]  cfg_clk  clock-to-output  258.8   184.5   143.9
+st_data[0]    clk      clock-to-output  469.2   344.3   274.1
+st_data[511]  clk      clock-to-output  467.5   343.3   274.5
+============  =======  ===============  ======  ======  =====
+
+The release's views carry one clock-to-output per arc, the late one, so a top that reads
+them for hold takes the outputs about 68 ps late at SS (st_data[0]: 468.4 ps late, 400.5 ps
+early). ``make views`` after the release also writes an early view for each corner
+(``tmu_SS_early.lib`` and so on) with the earliest clock-to-output, to be read with
+``read_liberty -min`` beside the late view's ``read_liberty -max``. The pair holds only with
+propagated clocks at the top. rst_n and cfg_rst_n carry setup arcs from their 450 ps
+maximum delay, and the top must not time them, since both resets are asynchronous.
+
+The block is timed with a BUFx4_ASAP7_75t_L driving each input pin and 4 fF on every pin.
+Every input pin drives one buffer beside it and every output is driven by one, so a top
+that keeps within these values keeps the block's timing.
 
 
 What the neighbours must do
@@ -72,36 +156,89 @@ Register port (configuration bus)
    Follow the request and acknowledge protocol on cfg_clk, with 2.5 ns of the 5 ns period
    on each side.
 
-The block is timed with a BUFx4_ASAP7_75t_L driving each input pin and 4 fF on every pin
-(``signoff/tmu.toml``). Every input pin drives one buffer beside it, and the south output
-budget keeps 30 ps for the load at the pin, so a top that keeps within these values keeps
-the block's timing.
+
+Resets
+======
+
+rst_n and cfg_rst_n are asynchronous at the pins and synchronized inside. Each must stay
+low for at least four cycles of its clock with the clock running, because every flop has a
+synchronous reset.
+
+- A core reset alone (rst_n) drops op_ready, ld_ready, st_valid and cmp_valid to 0 from the
+  third edge of clk after the fall. It aborts every operation without a completion and
+  leaves the tile contents undefined, so the core must drop the op_ids it has outstanding
+  and load or zero the tiles again. The register port keeps working. After the rise, the
+  first transfer on the core's ports can complete at the fifth edge of clk.
+- A configuration reset alone (cfg_rst_n) drops reg_ack from the third edge of cfg_clk,
+  returns MODE and the other registers to their reset values and leaves running operations
+  alone. The first register request after the rise is acknowledged from the fifth edge of
+  cfg_clk on.
+
+The edge counts and the state of each output after a reset are in the Interface
+description, section Reset behaviour at the ports.
+
+
+Scan
+====
+
+Every flop is on one of 16 chains, and the chains are stitched by location and then
+restitched after the clock tree so that neighbours in a chain share a clock leaf.
+
+=======  =======  ==========  =============================
+chains   clock    length      ports
+=======  =======  ==========  =============================
+0 to 14  clk      459 or 460  scan_in[0:14], scan_out[0:14]
+15       cfg_clk  79          scan_in[15], scan_out[15]
+=======  =======  ==========  =============================
+
+scan_en must be 0 in functional mode. In shift mode it is 1, both clocks run at 100 MHz, and
+each chain shifts from its scan_in bit to its scan_out bit. The scan flops have only an
+inverted output, so each flop passes its bit on inverted, and a chain of odd length
+delivers its bits inverted. The chain list written with the netlist (``scan_chains.txt``)
+gives each chain's clock, length, and first and last flop. The shift SDC
+(``tmu_shift.sdc``) times the chains with 5 ns of the period on each side at the ports.
+
+
+Power
+=====
+
+At TT on the workload the block draws 104.9 mW, 69.0 mW of it in the banks and
+1.46 mW as leakage. SLVT cells are 19.93% of the final netlist's 67,447 cells. The
+bank power, and every figure that rests on the banks' timing, are estimates, because the
+banks have typical views only: their arcs carry a 10% derate at every corner, twice the
+cells', and their power is the 3 and 4 mW given above.
 
 
 Hand-off views
 ==============
 
-``make`` builds the views from the repository:
+``make signoff`` builds and signs off the block, and ``make views`` then writes into
+``build/views``:
 
-- GDS of the block
-- LEF abstract with the frozen outline, pins and M9 supply straps
-- Liberty timing views for the slow, typical and fast corners, each written in a session
-  of its own and from constraints without a driving cell, so that the top's drivers
-  count once
-- the final netlist
-- SPEF for each corner
-- the functional SDC as the views were timed (``constraints/`` holds the SDC of both modes)
+- GDS of the final layout with fill (``tmu.gds``)
+- abstract LEF with the outline, every pin on its edge and layer, the M9 supply pins and
+  obstructions on every layer the block uses (``tmu.lef``)
+- Liberty at SS, TT and FF (``tmu_SS.lib``, ``tmu_TT.lib``, ``tmu_FF.lib``), and after the
+  release an early view beside each
+- the final netlist with its scan chains, and the chain list (``tmu.v``, ``scan_chains.txt``)
+- SPEF at SS, TT and FF (the kit has one set of extraction rules, so the three are the
+  same extraction)
+- SDC for the func and shift modes (``tmu_func.sdc``, ``tmu_shift.sdc``)
 
-The bank macros have typical views only. Their arcs carry a 10% derate, and figures that
-rest on them are estimates.
+Each view is checked against the final database once it is written, and the figures are in
+``build/views/check.txt``.
 
 
-Supplies
-========
+What was not checked
+====================
 
-VDD and VSS are the block's M9 straps. The top connects them by running M9 straps
-across the block at the pitch and offset given in the LEF, and makes no other supply
-connection. Static IR drop inside the block stays within 2% per rail, counted with 3 mW
-for each tile bank and 4 mW for each accumulator bank and the cell activity of the
-workload run. That 2% is the block's share. The top's drop adds to it, so the top must
-keep its share within what remains of the chip's limit.
+- The banks are black boxes: their GDS is empty and their Liberty is typical-only, so DRC
+  and LVS take them as their LEF pins, and their timing and power are estimates.
+- The kit has no antenna rules, so no antenna check was made.
+- The sign-off DRC deck ran on a sample of 55 of the die's 273 windows, and markers of
+  rules that stock blocks break too were not judged.
+- Power comes from a simulation without cell delays, so glitch power is left out.
+- The IR drop is static, with the M9 pins at the ideal supply. Dynamic drop was not
+  computed.
+- Flat timing with the chip was not run. Hold inside a block has been seen to read a few
+  picoseconds worse in flat timing than alone, so the block keeps 6.1 ps of hold at FF.

@@ -114,6 +114,16 @@ views are estimates. A dash means the run did not reach that step.
      - `-`
      - `-`
 
+   * - 11
+     - f1264f9 (release 1.0), clean checkout, ``make signoff`` with the ECO stage
+     - final database, GDS and sign-off: SIGNOFF PASS
+     - +10.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 9,023
+
 Records:
 
 - `run1_trial.rst`: first synthesis, the column count, and the two RTL paths it found.
@@ -126,3 +136,4 @@ Records:
 - `run7_full.rst`: the first full pass from a clean checkout to GDS and sign-off, with the verdict of each check.
 - `run9_signoff.rst`: the first SIGNOFF PASS, with its worst paths in `run9_paths.txt`.
 - `run10_tree_trial.rst`: scan chains restitched by clock leaf and a finer group balance, stopped at global route.
+- `run11_release.rst`: the release run of release 1.0, with the ECO stage; every check in `run11_checks.rst`, the worst paths in `run11_paths.txt`, the congestion map and the layout in `run11_congestion.png` and `run11_final.png`.
