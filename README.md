@@ -56,8 +56,8 @@ views is an estimate.
 ## Release 1.0
 
 The release commit is f1264f9, and its sign-off run is run 11 (`runs/run11_release.rst`, every
-check in `runs/run11_checks.rst`). The later commits change only documents, records and the view
-scripts, none of them an input of a stage of `make signoff`.
+check in `runs/run11_checks.rst`). The later commits change documents, records, report scripts and
+the view scripts, and no input of a stage of `make signoff`.
 
 The hand-off is built from the repository in two commands, on a clean checkout with `build/`
 empty:
@@ -65,10 +65,9 @@ empty:
     make signoff THREADS=8     # every stage to GDS, the ECO stage, the project's checks and sign-off
     make views                 # the hand-off views from the signed-off database, each checked
 
-At 8 threads `make signoff` took 1 hour 49 minutes in run 11 and `make views` 13 minutes. Run `make
-views` with the thread count of the run it reads: the routing stage's stamp holds it, so another
-count makes the flow route the block again. The
-views in `build/views` are the GDS with fill, the abstract LEF, Liberty at SS, TT and FF, the
+At 8 threads `make signoff` took 1 hour 49 minutes in run 11 and `make views` 13 minutes. Run
+`make views` with the thread count of the run it reads: the routing stage's stamp holds it, so
+another count makes the flow route the block again. The views in `build/views` are the GDS with fill, the abstract LEF, Liberty at SS, TT and FF, the
 final netlist with its scan chain list, SPEF at SS, TT and FF, and the SDC of the func and shift
 modes. `doc/integration.rst` gives their figures and what the neighbours must do.
 
@@ -90,15 +89,18 @@ Closed:
   changes: scan chains by clock-gate group, the clock tree with the bank clock pins hung on the
   register tree and the groups behind the clock gates balanced after it (`flow/clock_balance.tcl`),
   global route with its congestion map, detailed route, the ECO stage, fill and the final database.
-- The ECO stage (`flow/eco.tcl`, `make eco`, part of `make signoff`): Vt swaps first, since they keep
-  every cell's footprint and wires, then sizing and hold buffers with only the touched nets routed
-  again. It stops if more than 2% of the nets would be routed again or a routing marker remains.
-  In run 11 it swapped 6 cells for setup and 25 for hold, added no cell and routed no net again, in 6 minutes: setup +3.0 to +10.1 ps at SS, hold +2.6 to +6.1 ps at FF.
+- The ECO stage (`flow/eco.tcl`, `make eco`): Vt swaps first, since they keep every cell's
+  footprint and wires, then sizing and hold buffers with only the touched nets routed again. It
+  stops if more than 2% of the nets would be routed again or a routing marker remains. `make
+  signoff` runs it, and the signed-off database is the one after it. In run 11 it swapped 6 cells
+  for setup and 25 for hold, added no cell and routed no net again, in 6 minutes: setup +3.0 to
+  +10.1 ps at SS, hold +2.6 to +6.1 ps at FF.
 - Hand-off views (`make views`) with a check of each against the final database.
 - The project's own checks, each seen to fail on a bad input: four-state check of the control
   outputs after reset, scan shift through all sixteen chains, SLVT share, floorplan and scan
   targets, and the view checks.
-- CI runs the function checks and the flow to scan stitching side by side.
+- CI runs the function checks and the flow to scan stitching side by side (14.8 minutes on this
+  machine at 3 threads each, against 26.5 one after the other at 4).
 
 Open:
 - Hold cells: 3,442 after the tree and 252 at global route, against the 880 that design review R10
