@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: all synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
+.PHONY: all eco-source eco-synth views-1.0 signoff-1.0 synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -44,6 +44,10 @@ $(BUILD)/synth/tmu.v: $(BUILD)/stamps/synth.sum
 # stage's inputs, so they are built before it.
 OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit
 FLOW := $(BUILD)/flow
+# Release 1.1's sources, synthesis and ECO stages.
+ECO := $(BUILD)/eco
+ECO_FLOW := $(ECO)/flow
+ECO_REPORTS := $(ECO)/reports
 run_stage = mkdir -p $(FLOW) $(BUILD)/logs && $(3) $(OPENROAD) $(1) > $(BUILD)/logs/$(2).log 2>&1 \
 	|| { grep -E '^(Error|\[ERROR)' $(BUILD)/logs/$(2).log; tail -5 $(BUILD)/logs/$(2).log; exit 1; }
 
@@ -133,11 +137,12 @@ pin-order: $(FLOW)/3_pins.odb
 	openroad -python -no_splash -exit scripts/pin_order.py $< doc/pin_order.rst
 
 # FUNCTION AND DOCUMENTS
-ci-function:
+# Release 1.1's function: its RTL, model and bench are the patched copy.
+ci-function: $(ECO)/design.json
 	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-xprop:
-	scripts/check_xprop.sh
+xprop: $(ECO)/design.json
+	scripts/check_xprop.sh $(ECO)/src/rtl
 
 docs:
 	for file in doc/*.rst; do python3 -m docutils --halt=warning $$file > /dev/null || exit 1; done
@@ -148,44 +153,82 @@ CI_THREADS ?= 7
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target THREADS=$(CI_THREADS) docs xprop ci-function ci-flow
 
-# SIGN-OFF
-# Every stage to GDS, the sign-off command on the result, then the project's own checks.
 # HAND-OFF VIEWS
 # SPEF and a late and an early Liberty model for each corner, each corner in a session of its own, with the
 # abstract LEF and the functional SDC from the typical one, then the shift SDC, GDS, netlist and scan chain list.
 # Each view is then checked against the final database. Every check runs even when an earlier one fails, and the
-# target fails if any did. The figures are in build/views/check.txt. The routing stage's stamp holds the thread
-# count, so the views are made with the THREADS of the run they read, or make routes the block again.
-VIEWS := $(BUILD)/views
-views: $(FLOW)/13_final.odb
+# target fails if any did. The figures are in the views folder's check.txt. The routing stages' stamps hold the
+# thread count, so the views are made with the THREADS of the run they read, or make routes the block again.
+# Arguments: final database, its folder, views folder, log name.
+define make_views
 	for process in SS TT FF; do \
-	  $(call run_stage,flow/views.tcl,14_views_$$process,INPUT=$< VIEWS=$(VIEWS) PROCESS=$$process) || exit 1; \
+	  $(call run_stage,flow/views.tcl,$(4)_$$process,INPUT=$(1) VIEWS=$(3) PROCESS=$$process) || exit 1; \
 	done
-	$(call run_stage,flow/views.tcl,14_views_shift,INPUT=$< VIEWS=$(VIEWS) PROCESS=TT MODE=shift)
-	cp $(FLOW)/13_final.gds $(VIEWS)/tmu.gds
-	cp $(FLOW)/13_final.v $(VIEWS)/tmu.v
-	cp $(FLOW)/scan_chains.txt $(VIEWS)/scan_chains.txt
-	rm -f $(VIEWS)/check.txt
+	$(call run_stage,flow/views.tcl,$(4)_shift,INPUT=$(1) VIEWS=$(3) PROCESS=TT MODE=shift)
+	cp $(2)/13_final.gds $(3)/tmu.gds
+	cp $(2)/13_final.v $(3)/tmu.v
+	cp $(2)/scan_chains.txt $(3)/scan_chains.txt
+	rm -f $(3)/check.txt
 	status=0; \
 	for check in "timing SS" "timing TT" "timing FF" layout; do \
-	  log=$(BUILD)/logs/14_check_$$(echo $$check | tr ' ' _).log; \
-	  $(OPENROAD) -python scripts/check_views.py $$check $< $(VIEWS) > $$log 2>&1 || { status=1; tail -3 $$log; }; \
+	  log=$(BUILD)/logs/$(4)_check_$$(echo $$check | tr ' ' _).log; \
+	  $(OPENROAD) -python scripts/check_views.py $$check $(1) $(3) > $$log 2>&1 || { status=1; tail -3 $$log; }; \
 	done; \
-	cat $(VIEWS)/check.txt; \
+	cat $(3)/check.txt; \
+	exit $$status
+endef
+
+VIEWS := $(BUILD)/views
+views: $(ECO_FLOW)/13_final.odb
+	$(call make_views,$<,$(ECO_FLOW),$(VIEWS),26_eco_views)
+
+views-1.0: $(FLOW)/13_final.odb
+	$(call make_views,$<,$(FLOW),$(BUILD)/views-1.0,14_views)
+
+# SIGN-OFF
+# Release 1.1 to GDS, the sign-off command on it, then the project's own checks. Each check runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv, which the sign-off's record check compares with later.
+signoff: $(ECO_FLOW)/13_final.odb
+	status=0; \
+	scripts/check_xprop.sh $(ECO)/src/rtl || status=1; \
+	python3 scripts/vt_share.py $(ECO_FLOW)/13_final.v || status=1; \
+	$(MAKE) --no-print-directory check-floorplan DATABASE=$(ECO_FLOW)/13_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan NETLIST=$(ECO_FLOW)/13_final.v || status=1; \
+	python3 scripts/eco_frozen.py $(ECO)/patch.json $(ECO_REPORTS) signoff/tmu.frozen.toml || status=1; \
+	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# Each check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv, which the sign-off's record check compares with later.
-signoff: final
+# Release 1.0 on its own, as it was signed off.
+signoff-1.0: final
 	status=0; \
 	scripts/check_xprop.sh || status=1; \
 	python3 scripts/vt_share.py $(FLOW)/13_final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(FLOW)/13_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
-	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tmu_1_0.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu-1.0 || status=1; \
 	exit $$status
+
+# RELEASE 1.1 BY ECO
+# Release 1.0's RTL, bench and scripts stay as they are, so the stages above rebuild its database. Release 1.1
+# is the patches in eco/ applied to a copy of rtl/, model/ and tb/, synthesized with the same settings, and
+# changed on release 1.0's final database by the ECO stages in flow/eco.mk.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+STAMP_FILES_eco_source = $(ECO_PATCHES) design.json scripts/eco_design.py $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v))
+eco-source: $(ECO)/design.json
+$(ECO)/design.json: $(BUILD)/stamps/eco_source.sum
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r rtl model tb $(ECO)/src
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO)/src -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO)/src $@
+
+# The same synthesis rule, run on the patched copy with its own build folder.
+ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/design.json'))['files']))")
+eco-synth: $(ECO)/synth/tmu.v
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(FLOW) $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
 include flow/backend.mk
+include flow/eco.mk
 include flow/scan_check.mk

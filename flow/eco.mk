@@ -1,0 +1,76 @@
+# ECO STAGES OF RELEASE 1.1
+# Included by the Makefile. The start is release 1.0's final database, which the stages above rebuild from
+# rtl/. Each stage reruns only when the content of its inputs changes.
+ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+ECO_MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+yosys_json = yosys -q -p "$(foreach lib,$(ECO_LIBERTY) $(ECO_MACRO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); \
+	hierarchy -top tmu; write_json $(2)"
+
+.PHONY: eco-patch eco-route eco-timing eco-final eco-frozen
+
+# PATCH
+# The fan-in cones of the changed registers, from the released and the changed synthesis.
+STAMP_FILES_eco_cones = $(BUILD)/synth/tmu.v $(ECO)/synth/tmu.v scripts/eco_patch.py
+$(ECO)/patch.json: $(BUILD)/stamps/eco_cones.sum
+	mkdir -p $(ECO_REPORTS)
+	$(call yosys_json,$(BUILD)/synth/tmu.v,$(ECO)/released.json)
+	$(call yosys_json,$(ECO)/synth/tmu.v,$(ECO)/changed.json)
+	echo $(ECO_LIBERTY) > $(ECO)/liberty.txt
+	python3 scripts/eco_patch.py $(ECO)/released.json $(ECO)/changed.json $(ECO)/liberty.txt $@ > $(ECO_REPORTS)/eco_cones.txt
+	cat $(ECO_REPORTS)/eco_cones.txt
+$(BUILD)/stamps/eco_cones.sum: $(BUILD)/synth/tmu.v $(ECO)/synth/tmu.v
+
+$(ECO)/synth/tmu.v: $(ECO)/design.json FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO) RTL_FILES="$(ECO_RTL)"
+
+STAMP_FILES_eco_extract = $(FLOW)/13_final.odb flow/libraries.tcl flow/eco_extract.tcl
+$(ECO_FLOW)/start.spef: $(BUILD)/stamps/eco_extract.sum
+	mkdir -p $(ECO_FLOW)
+	$(call run_stage,flow/eco_extract.tcl,20_eco_extract,INPUT=$(FLOW)/13_final.odb SPEF=$@)
+$(BUILD)/stamps/eco_extract.sum: $(FLOW)/13_final.odb
+
+STAMP_FILES_eco_patch = $(FLOW)/13_final.odb $(FLOW)/scan_chains.txt $(ECO)/patch.json $(ECO_FLOW)/start.spef \
+	flow/corners.tcl flow/eco_patch.tcl scripts/eco_spef.py $(MODE_SDC)
+eco-patch: $(ECO_FLOW)/21_patch.odb
+$(ECO_FLOW)/21_patch.odb: $(BUILD)/stamps/eco_patch.sum
+	mkdir -p $(ECO_FLOW) $(ECO_REPORTS)
+	$(call run_stage,flow/eco_patch.tcl,21_eco_patch,INPUT=$(FLOW)/13_final.odb OUTPUT=$@ PATCH=$(ECO)/patch.json \
+		SPEF=$(ECO_FLOW)/start.spef SDC=$(MODE_SDC) REPORTS=$(ECO_REPORTS) CHAINS_IN=$(FLOW)/scan_chains.txt \
+		CHAINS_OUT=$(ECO_FLOW)/scan_chains.txt)
+$(BUILD)/stamps/eco_patch.sum: $(FLOW)/13_final.odb $(ECO)/patch.json $(ECO_FLOW)/start.spef
+
+# ROUTING OF THE TOUCHED NETS
+STAMP_VARS_eco_route = $(THREADS)
+STAMP_FILES_eco_route = $(ECO_FLOW)/21_patch.odb flow/libraries.tcl flow/eco_route.tcl
+eco-route: $(ECO_FLOW)/22_route.odb
+$(ECO_FLOW)/22_route.odb: $(BUILD)/stamps/eco_route.sum
+	$(call run_stage,flow/eco_route.tcl,22_eco_route,INPUT=$(ECO_FLOW)/21_patch.odb OUTPUT=$@ REPORTS=$(ECO_REPORTS) \
+		THREADS=$(THREADS))
+$(BUILD)/stamps/eco_route.sum: $(ECO_FLOW)/21_patch.odb
+
+# TIMING, FILL AND FINAL VIEWS
+# The release's own ECO stage, with its margins and its stop, then the release's fill and final stages.
+STAMP_VARS_eco_timing = $(THREADS)
+STAMP_FILES_eco_timing = $(ECO_FLOW)/22_route.odb flow/corners.tcl flow/eco.tcl $(MODE_SDC)
+eco-timing: $(ECO_FLOW)/23_eco.odb
+$(ECO_FLOW)/23_eco.odb: $(BUILD)/stamps/eco_timing.sum
+	mkdir -p $(ECO_REPORTS)/timing
+	$(call run_stage,flow/eco.tcl,23_eco_timing,INPUT=$(ECO_FLOW)/22_route.odb OUTPUT=$@ SDC=$(MODE_SDC) \
+		REPORTS=$(ECO_REPORTS)/timing THREADS=$(THREADS))
+$(BUILD)/stamps/eco_timing.sum: $(ECO_FLOW)/22_route.odb
+
+STAMP_FILES_eco_fill = $(ECO_FLOW)/23_eco.odb flow/libraries.tcl flow/fill.tcl
+$(ECO_FLOW)/24_fill.odb: $(BUILD)/stamps/eco_fill.sum
+	$(call run_stage,flow/fill.tcl,24_eco_fill,INPUT=$(ECO_FLOW)/23_eco.odb OUTPUT=$@)
+$(BUILD)/stamps/eco_fill.sum: $(ECO_FLOW)/23_eco.odb
+
+STAMP_FILES_eco_final = $(ECO_FLOW)/24_fill.odb flow/libraries.tcl flow/final.tcl
+eco-final: $(ECO_FLOW)/13_final.odb
+$(ECO_FLOW)/13_final.odb: $(BUILD)/stamps/eco_final.sum
+	$(call run_stage,flow/final.tcl,25_eco_final,INPUT=$(ECO_FLOW)/24_fill.odb OUTPUT=$@)
+$(BUILD)/stamps/eco_final.sum: $(ECO_FLOW)/24_fill.odb
+
+# The [frozen] table of the sign-off configuration, written from the ECO stage's reports.
+eco-frozen: $(ECO_FLOW)/21_patch.odb
+	python3 scripts/eco_frozen.py $(ECO)/patch.json $(ECO_REPORTS) signoff/tmu.frozen.toml --write
