@@ -4,10 +4,11 @@ Design review
 
 The architecture was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings R1 to R12 come
-from that review. S1 to S5 come from a second review of the revised architecture. Each
-fix below is in the specification, and each finding names the bench run, assertion or
-physical check that covers it. The bench assertions (store latency bound, no-bubble rule,
-reset window, each row and completion exactly once) are active in all bench runs.
+from that review. S1 to S5 come from a second review of the revised architecture. C1 is
+the change of release 1.1, with the case that fails on release 1.0. Each fix below is in
+the specification, and each finding names the bench run, assertion or physical check that
+covers it. The bench assertions (store latency bound, no-bubble rule, reset window, each
+row and completion exactly once) are active in all bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,17 @@ reset window, each row and completion exactly once) are active in all bench runs
        flop output timed with no exception.
      - reset window assertion in bench runs core_reset and cfg_reset, and timing
        sign-off of the handshake outputs with no exception
+   * - C1
+     - A read after a write to ERR_OP still shows the old count. Release 1.0 ignores the
+       write, and with the release 1.1 bench its run registers fails: "ERR_OP still read
+       the old count 4 in a read 67.5 ns after the clear's acknowledge".
+     - moderate
+     - A write to a count clears it (release 1.1). The clear is sent with the next copy
+       request, taken by the core with the hold register and applied in the next ``clk``
+       cycle, keeping an event of that cycle. A read that starts at least 66 ns after
+       the acknowledge sees the cleared count, and one within 23 ns still sees the old count.
+     - bench run registers (reads from the cycle after the acknowledge at every phase of
+       the copy loop, each count cleared while the others count, clears against an event
+       in every cycle and during traffic, back-to-back clears, clears around core resets,
+       configuration resets against a clear in flight) and bench run errors (clears at
+       0xFFFF)

@@ -406,6 +406,9 @@ and reg_wdata and holds them unchanged until it sees reg_ack.
   next request. The unit never acknowledges in two consecutive cycles, so back-to-back
   requests are acknowledged every second cycle.
 - A write takes effect at the edge at which reg_ack rises.
+- A write to ERR_OP, ERR_TAG or ERR_REPEAT clears that count and no other, and its data is
+  ignored (release 1.1). The count clears in the core a little later, and reads show the
+  cleared count after the delay given in the specification, section Registers.
 
 The register map, the reset values and the delay with which STATUS and the counts follow
 the core are in the specification, section Registers.
@@ -499,16 +502,27 @@ Requests that meet
    * - register access during a core reset
      - completes normally. STATUS reads 0x0000_0006 (0x0000_0002 while MODE.enable is 0)
        and the counts read 0, as given in the specification, section Registers. A MODE
-       write takes effect in the core once its reset ends
+       write takes effect in the core once its reset ends, and a count clear acts shortly
+       after it ends
    * - register request during a configuration reset
      - not acknowledged while reg_ack is held low. A request still held when the port
        opens is then performed. A write acknowledged at edges 1 to 3 after the fall is
-       lost to the reset values
+       lost to the reset values. A count clear written close to the fall may act or be
+       dropped, whether or not it is acknowledged
    * - read of a count while it changes
      - returns either the old or the new value, never a mix. A change is seen within the
        delay given in the specification, section Registers
+   * - write to a count while it counts
+     - the count restarts from the event of the clear's cycle, so a clear and an event in
+       one cycle leave 1. Events between the acknowledge and the clear may be cleared with
+       it
+   * - read of a count just after a write to it
+     - returns the count from before the clear. The cleared count is seen only after the
+       delay given in the specification, section Registers
+   * - configuration reset after a write to a count
+     - the count is either cleared or left as if the write had not been made
    * - error count at 0xFFFF
-     - stays at 0xFFFF until a core reset
+     - stays at 0xFFFF until a core reset or a write to the count
    * - MODE.enable cleared while operations are pending
      - they finish and complete. No new operation is registered after the delay given
        under Issue port

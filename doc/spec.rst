@@ -415,17 +415,17 @@ not in the table, is unmapped. Unused bits read 0.
        [2] enable as seen by the core, [6:4] completion entries in use (0 to 5)
    * - 0x08
      - ERR_OP
-     - RO
+     - RWC
      - 0x0000_0000
      - [15:0] illegal operations
    * - 0x0C
      - ERR_TAG
-     - RO
+     - RWC
      - 0x0000_0000
      - [15:0] load rows dropped for a wrong tile tag
    * - 0x10
      - ERR_REPEAT
-     - RO
+     - RWC
      - 0x0000_0000
      - [15:0] repeated load rows
    * - 0x14
@@ -434,17 +434,19 @@ not in the table, is unmapped. Unused bits read 0.
      - 0x0000_0284
      - [3:0] COLUMNS (4), [7:4] register tiles (8), [11:8] accumulators (2)
 
-A write to a read-only or unmapped address is acknowledged and ignored. A read of an
-unmapped address returns 0.
+RWC marks a count that a write clears, whatever the data (release 1.1). A write to a
+read-only or unmapped address is acknowledged and ignored. A read of an unmapped address
+returns 0.
 
-The error counts live in the core domain. They saturate at 0xFFFF and are cleared only by
-a core reset. STATUS and the three counts reach the configuration domain through a copy
-loop that never stops. The configuration side toggles a request, which crosses into
-``clk`` through a synchronizer. The core side then captures STATUS and the counts into a
-hold register and toggles an acknowledge, which crosses back. On the synchronized
-acknowledge the configuration side copies the hold register into its shadow and toggles
-the request again. A read returns the shadow at once, so it never sees a half-updated
-count.
+The error counts live in the core domain. They saturate at 0xFFFF. A core reset clears all
+three, and a write clears one (see Count clears below). Before release 1.1 the counts were
+cleared only by a core reset. STATUS and the three counts reach the configuration domain
+through a copy loop that never stops. The configuration side toggles a request, which
+crosses into ``clk`` through a synchronizer. The core side then captures STATUS and the
+counts into a hold register and toggles an acknowledge, which crosses back. On the
+synchronized acknowledge the configuration side copies the hold register into its shadow
+and toggles the request again. A read returns the shadow at once, so it never sees a
+half-updated count.
 
 In the worst case a change in the core just misses a capture. It then waits for the
 acknowledge of that round to reach ``cfg_clk`` and for one more round (request into
@@ -464,6 +466,62 @@ shorter than one ``cfg_clk`` cycle may not show in STATUS.core_reset at all.
 
 MODE.enable reaches the core through a two-flop synchronizer and is used only between
 operations, as hold (b) on op_ready. A running operation always finishes.
+
+Count clears
+------------
+
+A clear rides the copy loop. A write to ERR_OP, ERR_TAG or ERR_REPEAT sets a bit of
+clear_pending in the register port (bit 0 ERR_OP, bit 1 ERR_TAG, bit 2 ERR_REPEAT). At the
+next copy edge, the one that toggles the request, clear_sent takes clear_pending together
+with a write of that same edge, and clear_pending is emptied. clear_sent changes only with
+the request toggle, so the core can take it as held data. The hold register's gated clock
+loads it into clear_taken at the capture, and the clear acts in the ``clk`` cycle after
+the capture, for that one cycle only. The change adds ten flops: clear_pending, clear_sent
+and clear_taken of three bits each, and the flop that marks the cycle after a capture.
+
+A clear restarts the count from the event of its own cycle. A clear and a count event in
+the same ``clk`` cycle leave the count at 1, so no event is lost, and a clear at 0xFFFF
+gives 0, or 1 with an event. Writes to two counts in one round clear both in the same
+cycle. A write to a count whose clear has not left the register port yet merges with it.
+
+The hold register loaded at the capture that takes the clear still holds the old count.
+The cleared count is captured one round later and reaches the shadow with that round's
+acknowledge. In the worst case the write's acknowledge comes one ``cfg_clk`` cycle after a
+copy edge, and the clear waits for the end of that round (4 ``clk`` plus 3 ``cfg_clk``
+cycles, the round less the cycle already gone). The round that carries the clear and the
+round after it take 4 ``clk`` plus 4 ``cfg_clk`` cycles each. The cleared count is
+therefore seen by any read that starts at least 12 ``clk`` cycles plus 11 ``cfg_clk``
+cycles (66 ns) after the acknowledge. The clear itself acts in the core within 9 ``clk``
+plus 3 ``cfg_clk`` cycles (24 ns) of the acknowledge, so events in that time may be
+cleared with it. A round takes at least 2 ``clk`` plus 2 ``cfg_clk`` cycles, and two whole
+rounds lie between the acknowledge and the first shadow with the cleared count, so a read
+that starts less than 4 ``clk`` plus 4 ``cfg_clk`` cycles (23 ns) after the acknowledge
+still returns a count captured before the clear.
+
+The bench's registers run reads each cleared count back to back from the cycle after the
+acknowledge, over 45 clears at every phase of the copy loop. In RTL simulation, where no
+synchronizer samples late, the last read with the old count started 37.5 ns after the
+acknowledge and the slowest first read with the cleared count 47.5 ns after it.
+
+A core reset clears the counts and clear_taken and holds the acknowledge low, so the copy
+loop stops with its request unanswered. A clear written during a core reset, or still in
+flight when one starts, waits in clear_pending or clear_sent. When the core leaves reset
+it answers the waiting request at edge 4 after rst_n rises, the edge at which the
+handshake outputs may rise again, and the clear acts within 5 ``clk`` plus 4 ``cfg_clk``
+cycles (25 ns) of that edge. Events in that time may be cleared with it. A clear that
+meets a short reset in the middle of a round can be dropped instead, which leaves the
+count as if the clear had acted at edge 4. In every case the count holds no event from
+before the reset.
+
+A configuration reset empties clear_pending and clear_sent and so drops every clear that
+the core has not taken. The count then keeps its value, as if the write had not been made.
+Outside a core reset, a clear that has reached clear_sent is always taken first.
+clear_sent and the request toggle leave the same ``cfg_clk`` edge, each crossing path is
+bounded to 909 ps, and the core captures at the fourth ``clk`` edge after the toggle
+arrives at the latest, 4.55 ns after the copy edge in all. The reset changes clear_sent at
+a later ``cfg_clk`` edge, 5 ns after the copy edge at the earliest, which leaves 0.45 ns.
+A clear written during a core reset cannot be taken until the core leaves reset, so a
+configuration reset in that time always drops it.
 
 
 Clock domains and crossings
@@ -504,6 +562,10 @@ Clock domains and crossings
      - ``clk``
      - ``cfg_clk``
      - held data, loaded only on the synchronized acknowledge
+   * - count clears (clear_sent to clear_taken, release 1.1)
+     - ``cfg_clk``
+     - ``clk``
+     - held data, loaded only by the hold register's gated clock on the synchronized request
    * - core reset state
      - ``clk``
      - ``cfg_clk``
@@ -512,7 +574,9 @@ Clock domains and crossings
 Each crossing path is bounded by a maximum delay of 909 ps, and each reset pin to the first
 stage of its synchronizer by 450 ps. None of them has a hold check. The hold register is
 stable for at least one ``cfg_clk`` cycle before the shadow loads it, so the bound leaves
-a wide margin.
+a wide margin. clear_taken loads clear_sent two or more ``clk`` cycles after the request
+toggle that clear_sent travels with, and clear_sent changes again no sooner than the next
+copy edge or a configuration reset (see Count clears).
 
 
 Resets
@@ -573,7 +637,7 @@ Clock gates are the kit's ICG behind ``tmu_clock_gate``, with the test enable on
      - 3
    * - store output register and skid row
      - 2
-   * - status hold register (core side)
+   * - status hold register and clear_taken (core side)
      - 1
    * - status shadow and reg_rdata
      - 2
@@ -953,7 +1017,8 @@ against the model. Its runs are:
      - illegal operations of every code, DOTs into register tiles, load rows offered
        while no LOAD is current, wrong-tag and repeated rows (last row included), zero
        flags kept for words a LOAD skips, cmp_error, the error counts read through the
-       register port during traffic, ERR_OP saturation
+       register port during traffic, ERR_OP and ERR_TAG saturation, a clear of ERR_TAG at
+       0xFFFF and of ERR_OP at 0xFFFF with an illegal operation in every cycle
    * - stalls
      - STORE then DOT, ZERO or LOAD with one of rows 12 to 15 refused for 1 or 4 cycles,
        a receiver that answers st_valid with a one-cycle st_ready in the next cycle,
@@ -970,7 +1035,12 @@ against the model. Its runs are:
    * - registers
      - reset values, the map, unmapped and misaligned addresses, writes to read-only
        addresses, MODE.enable before and during a DOT, STATUS.busy and entries in use
-       with completions held, back-to-back requests
+       with completions held, back-to-back requests, and the count clears: reads from the
+       cycle after the acknowledge on at every phase of the copy loop, each count cleared
+       while the other two count, a clear against an illegal operation in every cycle and
+       during traffic, back-to-back clears of one, two and three counts, writes to the
+       neighbouring addresses, clears during, just after and just before a core reset, and
+       configuration resets against a clear in flight, also during a core reset
    * - workload
      - three rounds of eight back-to-back dependent DOTs between loads and stores,
        printing ``FIGURE tdp_cycles N`` (the largest DOT spacing, 272) and giving the
