@@ -7,7 +7,7 @@ ECO_MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR
 yosys_json = yosys -q -p "$(foreach lib,$(ECO_LIBERTY) $(ECO_MACRO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); \
 	hierarchy -top tmu; write_json $(2)"
 
-.PHONY: eco-patch eco-route eco-timing eco-final eco-frozen
+.PHONY: eco-patch eco-route eco-timing eco-final eco-frozen eco-report
 
 # PATCH
 # The fan-in cones of the changed registers, from the released and the changed synthesis.
@@ -42,11 +42,11 @@ $(BUILD)/stamps/eco_patch.sum: $(FLOW)/13_final.odb $(ECO)/patch.json $(ECO_FLOW
 
 # ROUTING OF THE TOUCHED NETS
 STAMP_VARS_eco_route = $(THREADS)
-STAMP_FILES_eco_route = $(ECO_FLOW)/21_patch.odb flow/libraries.tcl flow/eco_route.tcl
+STAMP_FILES_eco_route = $(ECO_FLOW)/21_patch.odb flow/libraries.tcl flow/eco_route.tcl $(MODE_SDC)
 eco-route: $(ECO_FLOW)/22_route.odb
 $(ECO_FLOW)/22_route.odb: $(BUILD)/stamps/eco_route.sum
 	$(call run_stage,flow/eco_route.tcl,22_eco_route,INPUT=$(ECO_FLOW)/21_patch.odb OUTPUT=$@ REPORTS=$(ECO_REPORTS) \
-		THREADS=$(THREADS))
+		SDC=$(MODE_SDC) THREADS=$(THREADS))
 $(BUILD)/stamps/eco_route.sum: $(ECO_FLOW)/21_patch.odb
 
 # TIMING, FILL AND FINAL VIEWS
@@ -74,3 +74,15 @@ $(BUILD)/stamps/eco_final.sum: $(ECO_FLOW)/24_fill.odb
 # The [frozen] table of the sign-off configuration, written from the ECO stage's reports.
 eco-frozen: $(ECO_FLOW)/21_patch.odb
 	python3 scripts/eco_frozen.py $(ECO)/patch.json $(ECO_REPORTS) signoff/tmu.frozen.toml --write
+
+# REPORT
+# Slack at every corner, the spread of each clock group that took a new register, and the clock tree's levels,
+# on release 1.0's final database and on release 1.1's.
+ECO_CLOCK_GROUPS := gate:u_snapshot.u_hold_gate.u_icg,port:clk,port:cfg_clk
+eco-report: $(ECO_FLOW)/13_final.odb
+	mkdir -p $(ECO_REPORTS)/scratch_start $(ECO_REPORTS)/scratch_final
+	$(call run_stage,flow/eco_report.tcl,27_eco_report_start,INPUT=$(FLOW)/13_final.odb SDC=$(MODE_SDC) \
+		REPORT=$(ECO_REPORTS)/eco_start.txt SCRATCH=$(ECO_REPORTS)/scratch_start CLOCK_GROUPS=$(ECO_CLOCK_GROUPS))
+	$(call run_stage,flow/eco_report.tcl,27_eco_report_final,INPUT=$< SDC=$(MODE_SDC) \
+		REPORT=$(ECO_REPORTS)/eco_final.txt SCRATCH=$(ECO_REPORTS)/scratch_final CLOCK_GROUPS=$(ECO_CLOCK_GROUPS))
+	cat $(ECO_REPORTS)/eco_start.txt $(ECO_REPORTS)/eco_final.txt

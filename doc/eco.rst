@@ -1,0 +1,130 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds one function to release 1.0: a register-port write to ERR_OP, ERR_TAG or ERR_REPEAT
+clears that count (see Registers in the specification). We make it as a functional ECO on release 1.0's
+final routed database, so that no cell or wire of release 1.0 moves unless the change needs it.
+
+Release 1.0 stays as it was signed off. Its RTL, bench and scripts are the repository's rtl/, model/, tb/
+and flow/, and ``make final`` rebuilds its database. Release 1.1's RTL and bench changes are patches in
+eco/. ``make eco-source`` applies them to a copy in build/eco/src, and the ECO stages of flow/eco.mk take
+release 1.0's database to release 1.1's.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - stage
+     - what it does
+   * - synthesis
+     - The patched copy is synthesized by the same rule and settings as release 1.0.
+   * - patch
+     - scripts/eco_patch.py compares the two syntheses and writes the fan-in cones of the registers whose
+       next state changed (build/eco/patch.json).
+   * - extraction
+     - Parasitics of release 1.0's routed database, for timing the patch against the wires it keeps.
+   * - patch stage
+     - flow/eco_patch.tcl copies the cones into the database, sweeps the gates they leave without a load,
+       hooks the new registers to the clock and scan chains, sizes the patch and legalizes it.
+   * - routing
+     - flow/eco_route.tcl routes the nets whose pins changed in a scratch session that holds every other
+       wire, and copies their wires back.
+   * - timing
+     - flow/eco.tcl, the release's ECO stage, with its margins (+10 ps setup at SS, +6 ps hold at FF) and
+       its stop above 2% of the nets routed again or on any marker.
+   * - fill and final
+     - The release's fill and final stages write the database, DEF, netlist and GDS.
+
+Patch
+-----
+
+No tool computes a functional patch, so the rules are our own and are written at the head of
+scripts/eco_patch.py and flow/eco_patch.tcl:
+
+- A register keeps its name. Yosys adds a suffix for the flop type (``$_SDFFE_PP0P_``), which can change
+  with the logic in front of the register, so registers are matched without it and keep release 1.0's
+  full name in the database.
+- A register has changed when it is new or when the logic in front of its D or clock pin differs. The
+  logic is bounded by register outputs, ports, clock-gate outputs and macro outputs. It is compared as
+  structure first and, where the structure differs, by 4,096 random patterns on the bounds.
+- Only registers may change. A clock gate, a macro input or an output port whose logic changed stops the
+  patch.
+- The patch is the changed registers' D-pin cones in the new synthesis, with the gates renamed ``eco_N``.
+  A cone that starts at an input port joins the net behind the port's buffer chain, since every input
+  drives exactly one port buffer.
+- Gates of release 1.0 that are left without a load are removed, back to the first gate that still has
+  one.
+- New registers become scan flops of the same drive and Vt. Each one hangs on the clock leaf of the nearest
+  register of its own clock-gate group and is stitched into that register's chain next to it, never at a
+  chain's end. No clock tree is rebuilt.
+
+Synthesis restructures logic well away from a change. Of 15,552 compared points, 3,320 differed in
+structure but only the 48 count registers and the 10 new registers differed on the patterns. The
+patterns decide nothing on their own: sign-off's equivalence check proves every register of the final
+netlist against the new synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - register
+     - clock group
+     - scan chain
+   * - u_registers.clear_pending[2:0]
+     - ``cfg_clk``
+     - 15
+   * - u_registers.clear_sent[2:0]
+     - ``cfg_clk``
+     - 15
+   * - u_snapshot.clear_taken[2:0]
+     - status hold gate
+     - 10
+   * - u_snapshot.captured
+     - ``clk``
+     - 8
+
+Placement and timing of the patch
+---------------------------------
+
+A new cell starts at the mean of the other pins on its nets, with the released cells standing still.
+Fill is removed, the patch is sized, buffered and given hold delay, and then the new cells are legalized
+with every released cell locked. For the repair, every released cell and every net that the patch left
+alone is held with dont_touch, and keeps the parasitics extracted from release 1.0's wires. The other nets
+are estimated from placement. The margins are those of the timing stage, which is below the released
+slack, so the repair never works on a held path.
+
+Routing
+-------
+
+The release's detailed router visits the whole block in every pass, which took about 50 minutes and 26 GB
+on this block and left 576 markers in a trial with 19 hold buffers. flow/eco_route.tcl therefore routes in
+scratch sessions, child processes that read a DEF of the patched database:
+
+- Every routed signal net outside the batch is made special there, with its segments, vias and the
+  router's patches as special wires, so the router keeps them as fixed shapes and routes only the batch.
+- A session keeps only the cells, held shapes and grid shapes within 3 um of its batch's global-route
+  guides. With the whole block loaded, the router's first pass outgrew 12 GB and pin access took 5 to 13
+  minutes. Nets are taken in strips 20 um wide, and a batch closes before its area passes 6,000 um2.
+- The first attempt stops after 10 router iterations. Each held net that a remaining marker names then
+  joins the batch and the batch is routed again, so that the router may move that wire too. A stop on
+  DRT-1231 (a pin without an access point) is handled the same way.
+- The batch's wires are rebuilt in the database from the scratch session's encoding, and their shapes
+  must equal the scratch session's. Every other wire is compared with its print from before.
+
+The stage fails on any marker, any net left without a wire, any held wire that changed, any copied wire
+that differs, and any new shape within a micron of the edge of the area that a session kept, since a
+neighbour's shape there could have been left out. Nets routed again count toward the timing stage's stop
+at 2% of the nets.
+
+Sign-off
+--------
+
+signoff/tmu.toml judges release 1.1. Its [frozen] table, in signoff/tmu.frozen.toml, starts from release
+1.0's final database and keeps ports, pins, pin order, outline, placement and clock tree. Its exceptions
+are the ten added registers, which are new sinks of the clock tree, and the gates that the patch swept.
+``make eco-frozen`` writes the table from the patch stage's reports, and ``make signoff`` fails when the
+committed table differs from them. signoff/tmu_1_0.toml judges release 1.0 on its own
+(``make signoff-1.0``).

@@ -1,0 +1,539 @@
+source flow/libraries.tcl
+
+# SHAPES OF A WIRE
+# Segments and vias come from the path walk. It skips the router's patches, so those are read from the
+# encoding. Each shape is {layer x1 y1 x2 y2} or {via name x y}.
+set walker [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+set opcodes [dict create]
+foreach kind {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  dict set opcodes [set ::odb::dbWireDecoder_$kind] $kind
+}
+
+# The decoder gives no offsets for a patch, so they are read from the raw encoding (opcode 14 and three
+# operands), in the order in which the decoder meets them.
+proc patch_offsets {wire} {
+  set offsets {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  return $offsets
+}
+
+proc wire_shapes {wire} {
+  global walker wire_path path_shape decoder opcodes
+  set shapes {}
+  $walker begin $wire
+  while {[$walker getNextPath $wire_path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set offsets [patch_offsets $wire]
+  $decoder begin $wire
+  while {[set kind [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+    switch $kind {
+      PATH {
+        set layer [[$decoder getLayer] getName]
+        set x ""
+      }
+      POINT - POINT_EXT { lassign [$decoder getPoint] x y }
+      VIA - TECH_VIA { set x "" }
+      RECT {
+        if {$x eq ""} { error "[[$wire getNet] getName] has a patch that follows no point of its path" }
+        set offsets [lassign $offsets offset]
+        lassign $offset x1 y1 x2 y2
+        lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc peak_memory_mb {} {
+  set channel [open /proc/self/status]
+  regexp -line {^VmHWM:\s+(\d+)} [read $channel] -> kb
+  close $channel
+  return [expr {$kb / 1024}]
+}
+
+# SCRATCH SESSION
+# The stage runs this file again as a child process on a DEF of its database. Every net outside the batch
+# becomes special there, and a held net's segments, vias and patches become its special wires, so the router
+# keeps them as fixed shapes and routes only the batch. A router pass visits the whole die, and with the
+# whole block loaded its first pass outgrew 12 GB and pin access took 5 to 13 minutes. The session therefore
+# keeps only the cells, held shapes and grid shapes near the guides of its batch. A new shape within a
+# micron of the cut could have missed a removed neighbour, so those are counted.
+if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
+  set scratch $::env(ECO_ROUTE_SCRATCH)
+  set start [clock seconds]
+  read_def $scratch/eco_route.def
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set micron [$block getDefUnits]
+  set channel [open $scratch/route_nets.txt]
+  set route [dict create]
+  foreach name [read $channel] { dict set route $name [$block findNet $name] }
+  close $channel
+
+  # The global router takes its clock nets from the timer.
+  read_sdc $::env(SDC)
+
+  # HELD NETS
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $route [$net getName]]} {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      continue
+    }
+    $net setSpecial
+    if {[$net getWire] ne "NULL"} { lappend held $net }
+  }
+
+  # GLOBAL ROUTE
+  # Layers and reductions as in the global route stage. Its pin_access is left out, since the detailed
+  # router finds the access points again.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.10
+  global_route -congestion_iterations 50 -allow_congestion -verbose
+
+  # AREA KEPT
+  # Squares of one micron within 3 um of a guide.
+  proc net_area {net} {
+    global micron
+    set margin 3
+    set squares [dict create]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $micron - $margin}]} {$x <= [$box xMax] / $micron + $margin} {incr x} {
+        for {set y [expr {[$box yMin] / $micron - $margin}]} {$y <= [$box yMax] / $micron + $margin} {incr y} {
+          dict set squares "$x $y" 1
+        }
+      }
+    }
+    return [dict keys $squares]
+  }
+
+  # BATCHES
+  # Nets are taken in strips 20 um wide, up one strip and down the next, and a batch closes before its
+  # area would pass the limit. A net larger than the limit makes a batch of its own.
+  if {$::env(ECO_ROUTE_STEP) eq "plan"} {
+    set area_limit 6000
+    set order {}
+    dict for {name net} $route {
+      set squares [net_area $net]
+      set xs [lsort -integer [lmap square $squares {lindex $square 0}]]
+      set ys [lsort -integer [lmap square $squares {lindex $square 1}]]
+      set strip [expr {([lindex $xs 0] + [lindex $xs end]) / 40}]
+      set height [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+      if {$strip % 2} { set height [expr {-$height}] }
+      lappend order [list $strip $height $name $squares]
+    }
+    set channel [open $scratch/batches.txt w]
+    set batch {}
+    set area [dict create]
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+      lassign $item strip height name squares
+      set grown [dict size $area]
+      foreach square $squares {
+        if {![dict exists $area $square]} { incr grown }
+      }
+      if {$grown > $area_limit && [llength $batch] > 0} {
+        puts $channel $batch
+        set batch {}
+        set area [dict create]
+      }
+      lappend batch $name
+      foreach square $squares { dict set area $square 1 }
+    }
+    puts $channel $batch
+    close $channel
+    exit
+  }
+
+  set kept [dict create]
+  dict for {name net} $route {
+    foreach square [net_area $net] { dict set kept $square 1 }
+  }
+
+  proc shape_box {shape} {
+    global tech block
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer ne "via"} { return [list $x1 $y1 $x2 $y2] }
+    set via [$tech findVia $x1]
+    if {$via eq "NULL"} { set via [$block findVia $x1] }
+    set box [$via getBBox]
+    return [list [expr {$y1 + [$box xMin]}] [expr {$x2 + [$box yMin]}] [expr {$y1 + [$box xMax]}] [expr {$x2 + [$box yMax]}]]
+  }
+
+  # Squares of the area that a box touches, and how many of its squares lie outside.
+  proc outside_squares {x1 y1 x2 y2} {
+    global kept micron
+    set outside 0
+    for {set x [expr {$x1 / $micron}]} {$x <= $x2 / $micron} {incr x} {
+      for {set y [expr {$y1 / $micron}]} {$y <= $y2 / $micron} {incr y} {
+        if {![dict exists $kept "$x $y"]} { incr outside }
+      }
+    }
+    return $outside
+  }
+
+  proc touches_area {x1 y1 x2 y2} {
+    set squares [expr {($x2 / $::micron - $x1 / $::micron + 1) * ($y2 / $::micron - $y1 / $::micron + 1)}]
+    return [expr {[outside_squares $x1 $y1 $x2 $y2] < $squares}]
+  }
+
+  # HELD SHAPES AS SPECIAL WIRES
+  set held_shapes 0
+  foreach net $held {
+    set wire [$net getWire]
+    set special NULL
+    foreach shape [wire_shapes $wire] {
+      if {![touches_area {*}[shape_box $shape]]} continue
+      if {$special eq "NULL"} { set special [odb::dbSWire_create $net ROUTED] }
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer eq "via"} {
+        set via [$tech findVia $x1]
+        if {$via eq "NULL"} { set via [$block findVia $x1] }
+        odb::dbSBox_create $special $via $y1 $x2 NONE
+      } else {
+        odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+      incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+
+  # CELLS AND GRID OUTSIDE THE AREA
+  # Grid shapes on M8 and M9, and the vias between them, lie above every signal layer and go too.
+  set cells 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[touches_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      incr cells
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer in {M8 M9} || ![touches_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+
+  # DETAILED ROUTE
+  set_thread_count $::env(THREADS)
+  detailed_route -output_drc $scratch/drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+
+  # WIRES OF THE ROUTED NETS
+  # Each net is written as its shapes and as the encoder calls that rebuild its wire.
+  set near_cut 0
+  set channel [open $scratch/routed_wires.txt w]
+  dict for {name net} $route {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set calls {}
+    set offsets [patch_offsets $wire]
+    $decoder begin $wire
+    while {[set kind [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+      switch $kind {
+        PATH { lappend calls [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+        RULE {
+          set rule [$decoder getRule]
+          lset calls end [linsert [lindex $calls end] end [[$rule getNonDefaultRule] getName]]
+        }
+        POINT { lappend calls [list point {*}[$decoder getPoint]] }
+        POINT_EXT { lappend calls [list point {*}[$decoder getPoint_ext]] }
+        VIA { lappend calls [list via [[$decoder getVia] getName]] }
+        TECH_VIA { lappend calls [list tech_via [[$decoder getTechVia] getName]] }
+        RECT {
+          set offsets [lassign $offsets offset]
+          lappend calls [list rect {*}$offset]
+        }
+        ITERM {
+          set iterm [$decoder getITerm]
+          lappend calls [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        BTERM { lappend calls [list bterm [[$decoder getBTerm] getName]] }
+        default { error "$name: the copy does not handle wire opcode $kind" }
+      }
+    }
+    set shapes [lsort [wire_shapes $wire]]
+    foreach shape $shapes {
+      lassign [shape_box $shape] x1 y1 x2 y2
+      if {[outside_squares [expr {$x1 - $micron}] [expr {$y1 - $micron}] [expr {$x2 + $micron}] \
+             [expr {$y2 + $micron}]] > 0} {
+        incr near_cut
+      }
+    }
+    puts $channel [list $name $shapes $calls]
+  }
+  close $channel
+  set channel [open $scratch/scratch.txt w]
+  puts $channel [list area_um2 [dict size $kept] cells $cells held_shapes $held_shapes near_cut $near_cut \
+    seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]]
+  close $channel
+  exit
+}
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set reports $::env(REPORTS)
+file mkdir $reports
+set summary $reports/eco_route.txt
+set drc_report $reports/eco_route_drc.rpt
+file delete $summary $drc_report
+set scratch [file rootname $::env(OUTPUT)]_scratch
+file delete -force $scratch
+file mkdir $scratch
+set ::env(ECO_ROUTE_SCRATCH) $scratch
+set start [clock seconds]
+
+proc note {name value} {
+  global summary
+  puts "eco_route $name $value"
+  set channel [open $summary a]
+  puts $channel "$name $value"
+  close $channel
+}
+
+# A net's wire print is its whole encoding.
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set data {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend data [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $data
+}
+
+proc run_scratch {step nets log} {
+  global scratch
+  set channel [open $scratch/route_nets.txt w]
+  puts $channel $nets
+  close $channel
+  set ::env(ECO_ROUTE_STEP) $step
+  return [catch {
+    exec openroad -threads $::env(THREADS) -no_init -no_splash -exit [info script] > $log 2>@1
+  } message]
+}
+
+# NETS TO ROUTE
+# Signal and clock nets with two or more pins and no wire. Every other net is held, and its wire print is
+# kept for the comparison at the end.
+set route [dict create]
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getWire] eq "NULL" && $pins >= 2} {
+    dict set route [$net getName] $net
+  } else {
+    dict set held [$net getName] [wire_print $net]
+  }
+}
+note nets_to_route [dict size $route]
+
+# BATCHES
+set batches {}
+if {[dict size $route] > 0} {
+  write_def $scratch/eco_route.def
+  if {[run_scratch plan [dict keys $route] $reports/eco_route_plan.log]} {
+    error "scratch planning failed, see $reports/eco_route_plan.log"
+  }
+  set channel [open $scratch/batches.txt]
+  set batches [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+note batches [llength $batches]
+
+# ROUTE BATCH BY BATCH
+# A DRT-1231 stop names a pin without access point. Its net joins the batch, losing its wire if it was
+# held, and the batch runs again. Each batch's wires are copied before the next batch's DEF is written.
+set encoder [odb::dbWireEncoder]
+set added {}
+set differing {}
+set copied 0
+set markers 0
+set near_cut 0
+set scratch_memory 0
+for {set number 1} {$number <= [llength $batches]} {incr number} {
+  if {$number > 1} { write_def $scratch/eco_route.def }
+  set log $reports/eco_route_batch$number.log
+  set attempt 1
+  while {1} {
+    # The first attempt stops at 10 router iterations. Markers left then are read, and each held net that
+    # a marker names joins the batch, so that the router may move its wire too.
+    set ::env(ECO_ROUTE_END_ITER) [expr {$attempt == 1 ? 10 : 64}]
+    if {![run_scratch route [lindex $batches $number-1] $log]} {
+      set channel [open $scratch/drc.rpt]
+      set sources [regexp -all -inline -line {^\s*srcs:.*$} [read $channel]]
+      close $channel
+      if {[llength $sources] == 0 || $attempt == 3} break
+      set released 0
+      foreach line $sources {
+        foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+          if {![regexp {^net:(.*)$} $source -> name] || ![dict exists $held $name]} continue
+          puts "eco_route marker on held net $name, routing it again"
+          dict unset held $name
+          dict set route $name [$block findNet $name]
+          lappend added $name
+          for {set later $number} {$later < [llength $batches]} {incr later} {
+            lset batches $later [lsearch -all -inline -exact -not [lindex $batches $later] $name]
+          }
+          lset batches $number-1 [linsert [lindex $batches $number-1] end $name]
+          incr released
+        }
+      }
+      note batch_${number}_attempt_$attempt [list markers [llength $sources] held_nets_released $released]
+      if {$released == 0 && $attempt > 1} break
+      incr attempt
+      continue
+    }
+    set channel [open $log]
+    set lines [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} [read $channel]]
+    close $channel
+    if {$lines eq "" || $attempt == 3} { error "scratch route of batch $number failed, see $log" }
+    incr attempt
+    foreach line $lines {
+      foreach word [regexp -all -inline {[^\s(),]+} $line] {
+        set word [string trimright $word .:]
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+          set iterm [$block findITerm $word]
+          if {$iterm ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL" || $net eq ""} continue
+        set name [$net getName]
+        if {$name in [lindex $batches $number-1]} continue
+        for {set later $number} {$later < [llength $batches]} {incr later} {
+          lset batches $later [lsearch -all -inline -exact -not [lindex $batches $later] $name]
+        }
+        if {[dict exists $held $name]} {
+          puts "eco_route no access point on $name, routing it again"
+          dict unset held $name
+          dict set route $name $net
+          lappend added $name
+        }
+        lset batches $number-1 [linsert [lindex $batches $number-1] end $name]
+      }
+    }
+  }
+
+  # COPY THE ROUTED WIRES
+  # Each wire is rebuilt from the scratch session's encoder calls, and its shapes must then equal the
+  # scratch session's.
+  set channel [open $scratch/routed_wires.txt]
+  while {[gets $channel line] >= 0} {
+    lassign $line name shapes calls
+    set net [dict get $route $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $encoder begin [odb::dbWire_create $net]
+    foreach call $calls {
+      set values [lassign $call kind]
+      switch $kind {
+        path {
+          lassign $values layer type rule
+          set layer [$tech findLayer $layer]
+          if {$rule eq ""} {
+            $encoder newPath $layer $type
+          } else {
+            $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+          }
+        }
+        point { $encoder addPoint {*}$values }
+        via {
+          set via [$block findVia $values]
+          if {$via eq "NULL"} { error "$name: via $values of the scratch route is not in the database" }
+          $encoder addVia $via
+        }
+        tech_via { $encoder addTechVia [$tech findVia $values] }
+        rect { $encoder addRect {*}$values }
+        iterm { $encoder addITerm [[$block findInst [lindex $values 0]] findITerm [lindex $values 1]] }
+        bterm { $encoder addBTerm [$block findBTerm $values] }
+      }
+    }
+    $encoder end
+    if {[lsort [wire_shapes [$net getWire]]] ne $shapes} { lappend differing $name }
+    incr copied
+  }
+  close $channel
+
+  # The router writes its report even when it is empty.
+  set channel [open $scratch/drc.rpt]
+  set text [read $channel]
+  close $channel
+  set channel [open $drc_report a]
+  puts -nonewline $channel $text
+  close $channel
+  set batch_markers [regexp -all -line {^\s*violation type} $text]
+  incr markers $batch_markers
+  set channel [open $scratch/scratch.txt]
+  set figures [read $channel]
+  close $channel
+  incr near_cut [dict get $figures near_cut]
+  set scratch_memory [expr {max($scratch_memory, [dict get $figures peak_memory_mb])}]
+  note batch_$number [list nets [llength [lindex $batches $number-1]] markers $batch_markers {*}$figures]
+}
+
+# CHECKS
+set changed {}
+dict for {name print} $held {
+  if {[wire_print [$block findNet $name]] ne $print} { lappend changed $name }
+}
+set unrouted {}
+dict for {name net} $route {
+  if {[$net getWire] eq "NULL"} { lappend unrouted $name }
+}
+note nets_routed $copied
+note nets_added_for_access [llength $added]
+note drc_markers $markers
+note held_nets_changed [llength $changed]
+note nets_unrouted [llength $unrouted]
+note copied_wires_differing [llength $differing]
+note shapes_near_cut $near_cut
+note runtime_seconds [expr {[clock seconds] - $start}]
+note scratch_peak_memory_mb $scratch_memory
+note stage_peak_memory_mb [peak_memory_mb]
+set channel [open $reports/eco_route_nets.txt w]
+foreach name $added { puts $channel "added $name" }
+foreach name $changed { puts $channel "changed $name" }
+foreach name $unrouted { puts $channel "unrouted $name" }
+foreach name $differing { puts $channel "differing $name" }
+close $channel
+if {$markers > 0} { error "$markers routing markers remain, see $drc_report" }
+if {[llength $unrouted] > 0} { error "[llength $unrouted] nets are left without wire" }
+if {[llength $changed] > 0} { error "[llength $changed] held nets changed their wire" }
+if {[llength $differing] > 0} { error "[llength $differing] copied wires differ from the scratch route" }
+if {$near_cut > 0} { error "$near_cut new shapes lie within a micron of the scratch area's edge" }
+
+write_db $::env(OUTPUT)
