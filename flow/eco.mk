@@ -31,7 +31,7 @@ $(ECO_FLOW)/start.spef: $(BUILD)/stamps/eco_extract.sum
 $(BUILD)/stamps/eco_extract.sum: $(FLOW)/13_final.odb
 
 STAMP_FILES_eco_patch = $(FLOW)/13_final.odb $(FLOW)/scan_chains.txt $(ECO)/patch.json $(ECO_FLOW)/start.spef \
-	flow/corners.tcl flow/eco_patch.tcl scripts/eco_spef.py $(MODE_SDC)
+	flow/corners.tcl flow/eco_patch.tcl flow/eco_wires.tcl scripts/eco_spef.py $(MODE_SDC)
 eco-patch: $(ECO_FLOW)/21_patch.odb
 $(ECO_FLOW)/21_patch.odb: $(BUILD)/stamps/eco_patch.sum
 	mkdir -p $(ECO_FLOW) $(ECO_REPORTS)
@@ -42,7 +42,7 @@ $(BUILD)/stamps/eco_patch.sum: $(FLOW)/13_final.odb $(ECO)/patch.json $(ECO_FLOW
 
 # ROUTING OF THE TOUCHED NETS
 STAMP_VARS_eco_route = $(THREADS)
-STAMP_FILES_eco_route = $(ECO_FLOW)/21_patch.odb flow/libraries.tcl flow/eco_route.tcl $(MODE_SDC)
+STAMP_FILES_eco_route = $(ECO_FLOW)/21_patch.odb flow/libraries.tcl flow/eco_route.tcl flow/eco_wires.tcl $(MODE_SDC)
 eco-route: $(ECO_FLOW)/22_route.odb
 $(ECO_FLOW)/22_route.odb: $(BUILD)/stamps/eco_route.sum
 	$(call run_stage,flow/eco_route.tcl,22_eco_route,INPUT=$(ECO_FLOW)/21_patch.odb OUTPUT=$@ REPORTS=$(ECO_REPORTS) \

@@ -446,6 +446,62 @@ check_placement -verbose
 global_connect
 check_placement -verbose
 
+# WIRES OVER THE NEW CELLS
+# A new cell stands where fill stood, and a kept wire may cross its own shapes there: every cell has M1,
+# and flops draw M1 and M2 inside and take V1 to M2 pins. The router holds kept wires fixed and never checks
+# them against a cell, so each net with a shape on M1 or M2, or a via that lands on either, over a new cell
+# loses its wire and is routed again.
+source flow/eco_wires.tcl
+set tile [expr {5 * [$block getDefUnits]}]
+set margin 40
+set cell_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set box [$inst getBBox]
+  set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for {set x [expr {[lindex $corners 0] / $tile}]} {$x <= [lindex $corners 2] / $tile} {incr x} {
+    for {set y [expr {[lindex $corners 1] / $tile}]} {$y <= [lindex $corners 3] / $tile} {incr y} {
+      dict lappend cell_boxes "$x $y" $corners
+    }
+  }
+}
+set tech [[ord::get_db] getTech]
+set over_cells {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set hit 0
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind name x1 y1
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} { set via [$block findVia $name] }
+      if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      set x2 $x1
+      set y2 $y1
+    } else {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer ni {M1 M2}} continue
+    }
+    for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile && !$hit} {incr x} {
+      for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile && !$hit} {incr y} {
+        if {![dict exists $cell_boxes "$x $y"]} continue
+        foreach box [dict get $cell_boxes "$x $y"] {
+          lassign $box bx1 by1 bx2 by2
+          if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { set hit 1 }
+        }
+      }
+    }
+    if {$hit} break
+  }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    lappend over_cells [$net getName]
+  }
+}
+note wires_over_new_cells [llength $over_cells]
+
 # NETS TO ROUTE
 set touched {}
 set routed 0
@@ -456,6 +512,7 @@ foreach net [changed_nets] {
     incr routed
   }
 }
+set touched [lsort -unique [concat $touched $over_cells]]
 set channel [open $reports/eco_touched_nets.txt w]
 puts $channel [join [lsort $touched] "\n"]
 close $channel
