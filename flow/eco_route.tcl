@@ -16,7 +16,7 @@ proc peak_memory_mb {} {
 # whole block loaded its first pass outgrew 12 GB and pin access took 5 to 13 minutes. The session therefore
 # keeps only the cells, held shapes and grid shapes near the guides of its batch. A new shape within a
 # micron of the cut could have missed a removed neighbour, so those are counted.
-if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
+if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_STEP) ne "check"} {
   set scratch $::env(ECO_ROUTE_SCRATCH)
   set start [clock seconds]
   read_def $scratch/eco_route.def
@@ -139,7 +139,9 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
   }
 
   # HELD SHAPES AS SPECIAL WIRES
+  # A held net with shapes in the area keeps a copy of its wire as its global wire, for the check session.
   set held_shapes 0
+  set touching {}
   foreach net $held {
     set wire [$net getWire]
     set special NULL
@@ -155,6 +157,10 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
         odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
       }
       incr held_shapes
+    }
+    if {$special ne "NULL"} {
+      [odb::dbWire_create $net 1] append $wire
+      lappend touching $net
     }
     odb::dbWire_destroy $wire
   }
@@ -236,9 +242,89 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
     puts $channel [list $name $shapes $calls]
   }
   close $channel
+
+  # HELD NETS BACK
+  # For the check session, each held net with shapes in the area gets its own wire back as a regular net,
+  # and the cells and grid go.
+  foreach net $touching {
+    foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+    $net clearSpecial
+    set copy [$net getGlobalWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+  foreach inst [$block getInsts] { odb::dbInst_destroy $inst }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+    }
+  }
+  write_def $scratch/check.def
   set channel [open $scratch/scratch.txt w]
   puts $channel [list area_um2 [dict size $kept] cells $cells held_shapes $held_shapes near_cut $near_cut \
     seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]]
+  close $channel
+  exit
+}
+
+# CHECK SESSION
+# The router's checker skips corner spacing to special wires, so in the scratch session the router never
+# meets that rule next to a held shape. Each batch is therefore checked again in a fresh session in which
+# every net is regular, over squares of 20 um that its wires touch. The scratch session leaves cells and grid
+# out of this DEF, which keeps the check small but leaves many single-net markers at the missing pins, so
+# only a marker between a net of the batch and another net counts.
+if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_STEP) eq "check"} {
+  set scratch $::env(ECO_ROUTE_SCRATCH)
+  read_def $scratch/check.def
+  set block [ord::get_db_block]
+  set micron [$block getDefUnits]
+  set size [expr {20 * $micron}]
+  set channel [open $scratch/route_nets.txt]
+  set batch [dict create]
+  foreach name [read $channel] { dict set batch $name 1 }
+  close $channel
+
+  set tiles [dict create]
+  dict for {name unused} $batch {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer eq "via"} { lassign [list $y1 $x2 $y1 $x2] x1 y1 x2 y2 }
+      for {set x [expr {$x1 / $size}]} {$x <= $x2 / $size} {incr x} {
+        for {set y [expr {$y1 / $size}]} {$y <= $y2 / $size} {incr y} {
+          dict set tiles "$x $y" 1
+        }
+      }
+    }
+  }
+
+  set markers [dict create]
+  set number 0
+  dict for {tile unused} $tiles {
+    lassign $tile x y
+    incr number
+    set report $scratch/check_$number.rpt
+    drt::check_drc -box [list [expr {$x * $size - $micron}] [expr {$y * $size - $micron}] \
+      [expr {($x + 1) * $size + $micron}] [expr {($y + 1) * $size + $micron}]] -output_file $report \
+      -marker_name check_$number
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    file delete $report
+    foreach {all kind sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+        {violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string map {\\ ""} [string range $source 4 end] }]
+      if {[llength $nets] != 2} continue
+      lassign $nets own other
+      if {![dict exists $batch $own]} { lassign [list $other $own] own other }
+      if {![dict exists $batch $own] || [dict exists $batch $other]} continue
+      set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $micron)} }]
+      dict set markers [list $layer {*}$box $own $other $kind] 1
+    }
+  }
+  set channel [open $scratch/check.txt w]
+  puts -nonewline $channel [join [dict keys $markers] "\n"]
   close $channel
   exit
 }
@@ -319,11 +405,18 @@ note batches [llength $batches]
 # ROUTE BATCH BY BATCH
 # A DRT-1231 stop names a pin without access point. Its net joins the batch, losing its wire if it was
 # held, and the batch runs again. Each batch's wires are copied before the next batch's DEF is written.
+# A marker from the check session sends both of its nets to a batch of their own right after, where the
+# router sees them as regular nets. A held net that goes so joins the routed set and counts. A net is sent
+# at most twice.
 set encoder [odb::dbWireEncoder]
 set added {}
+set spacing {}
 set differing {}
-set copied 0
+set routed [dict create]
 set markers 0
+set check_found 0
+set check_left {}
+set repairs [dict create]
 set near_cut 0
 set scratch_memory 0
 for {set number 1} {$number <= [llength $batches]} {incr number} {
@@ -424,9 +517,41 @@ for {set number 1} {$number <= [llength $batches]} {incr number} {
     }
     $encoder end
     if {[lsort [wire_shapes [$net getWire]]] ne $shapes} { lappend differing $name }
-    incr copied
+    dict set routed $name 1
   }
   close $channel
+
+  # CHECK AND REPAIR
+  set log $reports/eco_route_check$number.log
+  if {[run_scratch check [lindex $batches $number-1] $log]} { error "check of batch $number failed, see $log" }
+  set channel [open $scratch/check.txt]
+  set found [split [string trim [read $channel]] "\n"]
+  close $channel
+  set again {}
+  foreach marker $found {
+    lassign $marker layer x1 y1 x2 y2 name other kind
+    puts "eco_route batch $number: $kind on $layer between $name and $other at $x1 $y1 $x2 $y2"
+    set channel [open $drc_report a]
+    puts $channel "check: $marker"
+    close $channel
+    if {[dict exists $repairs $name] && [dict get $repairs $name] == 2} {
+      lappend check_left $marker
+      continue
+    }
+    foreach net [list $name $other] {
+      if {$net in $again} continue
+      if {[dict exists $held $net]} {
+        puts "eco_route $net is routed again for spacing to $name"
+        dict unset held $net
+        dict set route $net [$block findNet $net]
+        lappend spacing $net
+      }
+      lappend again $net
+      dict incr repairs $net
+    }
+  }
+  incr check_found [llength $found]
+  if {[llength $again] > 0} { set batches [linsert $batches $number $again] }
 
   # The router writes its report even when it is empty.
   set channel [open $scratch/drc.rpt]
@@ -442,7 +567,8 @@ for {set number 1} {$number <= [llength $batches]} {incr number} {
   close $channel
   incr near_cut [dict get $figures near_cut]
   set scratch_memory [expr {max($scratch_memory, [dict get $figures peak_memory_mb])}]
-  note batch_$number [list nets [llength [lindex $batches $number-1]] markers $batch_markers {*}$figures]
+  note batch_$number [list nets [llength [lindex $batches $number-1]] markers $batch_markers \
+    check_markers [llength $found] {*}$figures]
 }
 
 # CHECKS
@@ -454,9 +580,12 @@ set unrouted {}
 dict for {name net} $route {
   if {[$net getWire] eq "NULL"} { lappend unrouted $name }
 }
-note nets_routed $copied
+note nets_routed [dict size $routed]
 note nets_added_for_access [llength $added]
+note nets_added_for_spacing [llength $spacing]
 note drc_markers $markers
+note check_markers_found $check_found
+note check_markers_left [llength $check_left]
 note held_nets_changed [llength $changed]
 note nets_unrouted [llength $unrouted]
 note copied_wires_differing [llength $differing]
@@ -466,11 +595,13 @@ note scratch_peak_memory_mb $scratch_memory
 note stage_peak_memory_mb [peak_memory_mb]
 set channel [open $reports/eco_route_nets.txt w]
 foreach name $added { puts $channel "added $name" }
+foreach name $spacing { puts $channel "spacing $name" }
 foreach name $changed { puts $channel "changed $name" }
 foreach name $unrouted { puts $channel "unrouted $name" }
 foreach name $differing { puts $channel "differing $name" }
 close $channel
 if {$markers > 0} { error "$markers routing markers remain, see $drc_report" }
+if {[llength $check_left] > 0} { error "[llength $check_left] check markers remain, see $drc_report" }
 if {[llength $unrouted] > 0} { error "[llength $unrouted] nets are left without wire" }
 if {[llength $changed] > 0} { error "[llength $changed] held nets changed their wire" }
 if {[llength $differing] > 0} { error "[llength $differing] copied wires differ from the scratch route" }
