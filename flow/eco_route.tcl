@@ -2,6 +2,16 @@ source flow/libraries.tcl
 
 source flow/eco_wires.tcl
 
+# A net's name as the database holds it, with its brackets escaped, from a name that a report may print
+# either way.
+proc net_named {block name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  error "no net named $name"
+}
+
 proc peak_memory_mb {} {
   set channel [open /proc/self/status]
   regexp -line {^VmHWM:\s+(\d+)} [read $channel] -> kb
@@ -25,7 +35,10 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_STEP) ne "check"}
   set micron [$block getDefUnits]
   set channel [open $scratch/route_nets.txt]
   set route [dict create]
-  foreach name [read $channel] { dict set route $name [$block findNet $name] }
+  foreach name [read $channel] {
+    set net [net_named $block $name]
+    dict set route [$net getName] $net
+  }
   close $channel
 
   # The global router takes its clock nets from the timer.
@@ -286,7 +299,7 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_STEP) eq "check"}
 
   set tiles [dict create]
   dict for {name unused} $batch {
-    set wire [[$block findNet $name] getWire]
+    set wire [[net_named $block $name] getWire]
     if {$wire eq "NULL"} continue
     foreach shape [wire_shapes $wire] {
       lassign $shape layer x1 y1 x2 y2
@@ -530,6 +543,8 @@ for {set number 1} {$number <= [llength $batches]} {incr number} {
   set again {}
   foreach marker $found {
     lassign $marker layer x1 y1 x2 y2 name other kind
+    set name [[net_named $block $name] getName]
+    set other [[net_named $block $other] getName]
     puts "eco_route batch $number: $kind on $layer between $name and $other at $x1 $y1 $x2 $y2"
     set channel [open $drc_report a]
     puts $channel "check: $marker"
@@ -543,7 +558,7 @@ for {set number 1} {$number <= [llength $batches]} {incr number} {
       if {[dict exists $held $net]} {
         puts "eco_route $net is routed again for spacing to $name"
         dict unset held $net
-        dict set route $net [$block findNet $net]
+        dict set route $net [net_named $block $net]
         lappend spacing $net
       }
       lappend again $net
