@@ -91,7 +91,11 @@ Placement and timing of the patch
 
 A new cell starts at the mean of the other pins on its nets, with the released cells standing still.
 Fill is removed, the patch is sized, buffered and given hold delay, and then the new cells are legalized
-with every released cell locked. For the repair, every released cell and every net that the patch left
+with every released cell locked. A new cell stands where fill stood, and a kept wire may cross its own
+shapes there: every cell draws M1, and the scan flops draw M2 inside and take V1 to their M2 pins. The
+router holds kept wires fixed and never checks them against a cell, so every net with an M1 or M2 shape,
+or a via landing on either, over a new cell loses its wire and is routed with the patch. Run 12's first
+sign-off found 10 shorts through the new flops before this rule was added. For the repair, every released cell and every net that the patch left
 alone is held with dont_touch, and keeps the parasitics extracted from release 1.0's wires. The other nets
 are estimated from placement. The margins are those of the timing stage, which is below the released
 slack, so the repair never works on a held path.
@@ -111,6 +115,11 @@ scratch sessions, child processes that read a DEF of the patched database:
 - The first attempt stops after 10 router iterations. Each held net that a remaining marker names then
   joins the batch and the batch is routed again, so that the router may move that wire too. A stop on
   DRT-1231 (a pin without an access point) is handled the same way.
+- The router's checker skips corner spacing to special wires, so each batch is checked again in a
+  fresh session in which every net is regular, over 20 um squares that the batch's wires touch. A net
+  with a marker there against another net is routed again in a batch of its own, with a blockage over
+  the gap. Run 12's first sign-off found corner-to-corner markers on M2 and M3 near the patch before
+  this check was added.
 - The batch's wires are rebuilt in the database from the scratch session's encoding, and their shapes
   must equal the scratch session's. Every other wire is compared with its print from before.
 

@@ -5,8 +5,31 @@ Integration notes
 Rewarewa-TMU is delivered as one flat ASAP7 hard macro per core. Its long south edge faces
 the core's L1 data path, the west edge faces the core's issue logic and the east edge the
 configuration bus. The ports, handshakes and pin order are in the Interface description,
-and the sizes and budgets behind them in the specification. The figures below come from
-the release run named in the README (run 11, commit f1264f9) unless a line names another.
+and the sizes and budgets behind them in the specification. The block is at release 1.1,
+an ECO on release 1.0. The next section gives what changed for the top. The figures after
+it come from release 1.0's run (run 11, commit f1264f9) unless a line names another, and
+release 1.1 differs from them by no more than that section gives.
+
+
+Release 1.1
+===========
+
+Register map
+   A write to ERR_OP (0x08), ERR_TAG (0x0C) or ERR_REPEAT (0x10) clears that count, and its
+   data is ignored. Before release 1.1 such a write was acknowledged and ignored. A read
+   shows the cleared count once the delay given in the specification (section Registers)
+   has passed. Software that wrote to these addresses expecting no effect must change.
+
+Pins, abstract and port timing
+   No pin was added, removed or moved: the ECO keeps ports, pins, pin order and outline, and
+   sign-off's frozen check holds them. Release 1.1's views and their comparison with release
+   1.0's are written once release 1.1 is signed off (``make views``, then
+   ``scripts/compare_views.py build/views-1.0 build/views``).
+
+Inside the block
+   Ten flops were added, and three scan chains are longer: chain 8 by one flop (461),
+   chain 10 by three (463) and chain 15 on cfg_clk by six (85). The chain list in the views
+   gives every chain's length and ends, and the ends did not change.
 
 
 Outline and placement

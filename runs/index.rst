@@ -123,6 +123,16 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 0
      - 9,023
+   * - 12
+     - release 1.0 rebuilt from 1dfae02, then release 1.1 by ECO (01d16a8 and later)
+     - release 1.1 final database and sign-off: 26 passed, routing, drc and lvs failed near the
+       patch; routing repeated with the fixes
+     - +12.1
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 3 (drc), 54 (router check)
+     - 9,035
 
 Records:
 
@@ -137,3 +147,4 @@ Records:
 - `run9_signoff.rst`: the first SIGNOFF PASS, with its worst paths in `run9_paths.txt`.
 - `run10_tree_trial.rst`: scan chains restitched by clock leaf and a finer group balance, stopped at global route.
 - `run11_release.rst`: the release run of release 1.0, with the ECO stage; every check in `run11_checks.rst`, the worst paths in `run11_paths.txt`, the congestion map and the layout in `run11_congestion.png` and `run11_final.png`.
+- `run12_release_1_1.rst`: release 1.0 rebuilt, and release 1.1 made from it by the ECO stages; the first sign-off of release 1.1 and the routing fixes that followed it.

@@ -8,17 +8,24 @@ operands. A grid of four K-groups by four columns of dot cells gives one 16x16x6
 every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run
 and there is no separate flat-timing step.
 
-![Signed-off layout, run 11](runs/run11_final.png)
+![Signed-off layout of release 1.0, run 11](runs/run11_final.png)
 
-The block is **signed off**. Run 11, `make signoff` on a fresh clone of the release commit f1264f9,
-gave `SIGNOFF PASS tmu: 28 passed` with the project's own checks passing: setup +10.1 ps at SS and
-hold +6.1 ps at FF after the ECO stage, every mode and corner. This is release 1.0.
+Release 1.0 (commit f1264f9, run 11) is **signed off**: `SIGNOFF PASS tmu: 28 passed`, setup
++10.1 ps at SS and hold +6.1 ps at FF. Release 1.1 adds a clear of the error counts on a register
+write, as an ECO on release 1.0's routed database. It is **not signed off yet**. Its first sign-off,
+in run 12 on commit 01d16a8, passed 26 checks, with `frozen`, `equiv`, `rtl`, `crossings`, `slack`
+and the project's own checks among them, and failed `routing`, `drc` and `lvs` on wires near the
+patch. The fixes are committed, and run 12's routing stage was being repeated with them when this
+README was written (see Release 1.1 below and `runs/run12_release_1_1.rst`).
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
-order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst` and the
-integration notes `doc/integration.rst`. Runs are recorded in `runs/`.
+order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
+integration notes `doc/integration.rst` and the release 1.1 ECO `doc/eco.rst`. Runs are recorded in
+`runs/`.
 
 ## Targets and results
+
+The table is release 1.0's, the signed-off block.
 
 Every figure comes from run 11, the release run: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a
 fresh clone of the release commit f1264f9 with `build/` an empty cache folder (`runs/run11_release.rst`).
@@ -53,87 +60,119 @@ views is an estimate.
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 11 and each checked against it: Liberty arcs within 1.0 ps of the block's own paths at SS, TT and FF, 1,189 LEF pins none moved, netlist equal to the sign-off netlist | `make views` |
 | sign-off | SIGNOFF PASS | run 11: SIGNOFF PASS, 28 checks pass; frozen, antenna, rebuilt, levels, faults have nothing to judge, and record wrote `runs/signoff.csv` | `make signoff`, run 11 |
 
+## Release 1.1
+
+Release 1.1 adds one function: a register-port write to ERR_OP, ERR_TAG or ERR_REPEAT clears that
+count and no other, and the data written is ignored. Before, the counts were cleared only by a core
+reset. The change is made as a functional ECO on release 1.0's final routed database, so release
+1.0's RTL, bench and scripts stay as they are.
+
+- **Sources.** The RTL change is `eco/error_clear.patch` (ten new flops: clear_pending, clear_sent
+  and clear_taken of three bits each, and one that marks the cycle after a status capture; the
+  clear rides the status copy loop as held data). The model and bench change is
+  `eco/error_clear_tests.patch`. `make eco-source` applies both to a copy in `build/eco/src`, and
+  `signoff/tmu.toml` judges that copy through `build/eco/design.json`.
+- **ECO stages** (`flow/eco.mk`, rules at the head of each script): the patched copy's synthesis
+  with the release settings; the patch from the two syntheses (`scripts/eco_patch.py`); the patch
+  stage on release 1.0's final database (`flow/eco_patch.tcl`); routing of the touched nets in
+  scratch sessions that hold every other wire (`flow/eco_route.tcl`); then the release's own ECO
+  stage (`flow/eco.tcl`), fill and final stages. `doc/eco.rst` describes them.
+- **Sign-off.** `signoff/tmu.toml` includes `signoff/tmu.frozen.toml`, whose [frozen] table starts
+  from release 1.0's final database of the same build folder and keeps ports, pins, pin order,
+  outline, placement and clock tree. Its exceptions are the ten added flops and the 152 gates that
+  the patch swept; `make eco-frozen` writes it from the patch stage's reports, and `make signoff`
+  fails if the committed table differs.
+
+Run 12 (`runs/run12_release_1_1.rst`) rebuilt release 1.0 and made release 1.1 from it in one
+build folder, at 8 threads:
+
+| step | result |
+|---|---|
+| patch | 15,552 points of the two syntheses compared, 3,320 differ in structure, 58 registers differ on the patterns (the 48 count bits and 10 new flops); 274 gates in the patch |
+| patch stage | 274 gates and 10 flops added, 152 dead gates swept, patch sized against release 1.0's extracted wires (setup +11.0, hold +2.6 to +6.1 ps), legalized with every other cell locked, largest move 8.6 um; 9.5 minutes |
+| routing (first sign-off) | 432 nets routed in scratch sessions, 0 router markers, no held wire changed, 13 minutes |
+| timing | 12 Vt swaps, no cell added, no net routed again: setup +9.6 to +12.1 ps at SS, hold +6.0 ps at FF, TT +126.2 / +14.7 ps |
+| first sign-off | 26 passed; `frozen` passed (286 cells added, 152 removed, 12 resized, 0 moved, 584 nets routed again), `equiv` and `rtl` proved every register, `crossings` found the new crossing under its qualified entry; failed `lvs` (10 shorts through the new flops' M2), `drc` (3 corner-to-corner markers on M2 and M3 near the patch) and `routing` (54 router markers near the patch) |
+
+The router holds kept wires fixed and never checks them against a new cell or for corner spacing,
+so the patch stage now routes again every net with a wire on M1 or M2 over a new cell (717 nets
+to route, 1.05% of the nets), and the routing stage checks each batch again in a session in which
+every net is regular and routes the nets with a marker again. The clock groups of the new flops
+and the clock tree's levels are written by `make eco-report`.
+
 ## Release 1.0
 
-The release commit is f1264f9, and its sign-off run is run 11 (`runs/run11_release.rst`, every
-check in `runs/run11_checks.rst`). The later commits change documents, records, report scripts and
-the view scripts, and no input of a stage of `make signoff`.
+Release 1.0 is commit f1264f9, signed off by run 11 (`runs/run11_release.rst`, every check in
+`runs/run11_checks.rst`): `SIGNOFF PASS tmu: 28 passed`, setup +10.1 ps at SS and hold +6.1 ps at
+FF. Its sources are this repository's `rtl/`, `model/`, `tb/`, `constraints/` and `flow/`, which
+release 1.1 leaves unchanged, and its sign-off configuration is `signoff/tmu_1_0.toml`:
 
-The hand-off is built from the repository in two commands, on a clean checkout with `build/`
-empty:
+    make final THREADS=8          # release 1.0's database, built from rtl/
+    make signoff-1.0 THREADS=8    # and judged on its own
+    make views-1.0 THREADS=8      # its hand-off views, in build/views-1.0
 
-    make signoff THREADS=8     # every stage to GDS, the ECO stage, the project's checks and sign-off
-    make views                 # the hand-off views from the signed-off database, each checked
-
-At 8 threads `make signoff` took 1 hour 49 minutes in run 11 and `make views` 13 minutes. Run
-`make views` with the thread count of the run it reads: the routing stage's stamp holds it, so
-another count makes the flow route the block again. The views in `build/views` are the GDS with fill, the abstract LEF, Liberty at SS, TT and FF, the
-final netlist with its scan chain list, SPEF at SS, TT and FF, and the SDC of the func and shift
-modes. `doc/integration.rst` gives their figures and what the neighbours must do.
-
-Open items, each with its figure, are listed under Status below.
+Run 12 rebuilt release 1.0 on another machine than run 11's. Every database through detailed
+placement was byte for byte run 11's, but the clock tree stage's was not, and the rebuilt database
+differs in a few cells: 250 hold buffers at global route against 252, and 13 and 31 Vt swaps in the
+ECO stage against 6 and 25, with setup +13.2 ps and hold +6.1 ps. The cause was not found. Release
+1.1 is judged against the release 1.0 database of its own build folder.
 
 ## Status
 
 Closed:
-- Specification, interface description with the pin order of every edge, design review table (R1
-  to R12, S1 to S5) and integration notes with the release run's figures.
-- Reference model, full-size RTL and the self-checking testbench with nine runs; design, bench,
-  coverage, mutants and gate-level simulation pass in sign-off, and CI runs all but the last.
-- **RTL freeze.** The RTL last changed in commit b74d135. The outline is fixed in
-  `flow/floorplan.tcl` (die 203.958 x 128.25 um, core 201.798 x 126.09 um, 3,737 sites by 467 rows)
-  and held by the lock's die-area goal.
-- Constraints for the func and shift modes; sdc, constrained, exceptions, corners, parasitics and
-  slack pass in sign-off.
-- The back end to GDS, each stage saved as a database and rerun only when its inputs' content
-  changes: scan chains by clock-gate group, the clock tree with the bank clock pins hung on the
-  register tree and the groups behind the clock gates balanced after it (`flow/clock_balance.tcl`),
-  global route with its congestion map, detailed route, the ECO stage, fill and the final database.
-- The ECO stage (`flow/eco.tcl`, `make eco`): Vt swaps first, since they keep every cell's
-  footprint and wires, then sizing and hold buffers with only the touched nets routed again. It
-  stops if more than 2% of the nets would be routed again or a routing marker remains. `make
-  signoff` runs it, and the signed-off database is the one after it. In run 11 it swapped 6 cells
-  for setup and 25 for hold, added no cell and routed no net again, in 6 minutes: setup +3.0 to
-  +10.1 ps at SS, hold +2.6 to +6.1 ps at FF.
-- Hand-off views (`make views`) with a check of each against the final database.
-- The project's own checks, each seen to fail on a bad input: four-state check of the control
-  outputs after reset, scan shift through all sixteen chains, SLVT share, floorplan and scan
-  targets, and the view checks.
-- CI runs the function checks and the flow to scan stitching side by side (14.8 minutes on this
-  machine at 3 threads each, against 26.5 one after the other at 4).
+- Release 1.0 as signed off in run 11 (commit f1264f9), with its views, records and integration
+  notes; it rebuilds from this repository with `make final` and is judged on its own by `make
+  signoff-1.0`.
+- Release 1.1's function: the RTL patch, the model and bench patch, and the documents (register
+  table, the clear's path and scheme, its latency of 12 `clk` plus 11 `cfg_clk` cycles, 66 ns,
+  reset cases, design review row C1). Coverage 100% of lines and branches, mutants 30 of 30 and
+  20 of 20, gate-level simulation of every run on the ECO netlist, four-state check, all in run
+  12's first sign-off.
+- The ECO flow from a clean checkout: patched copy, synthesis, patch computation, patch stage,
+  scratch-session routing, the release's timing stage, fill and final; `signoff/tmu.toml` with a
+  generated [frozen] table. In run 12's first sign-off `frozen`, `equiv`, `rtl`, `crossings`,
+  `placement`, `electrical`, `slack`, `clocks`, `power` and `ir` passed, as did the scan
+  shift check (16 chains, 6,984 flops), the SLVT share (19.93%) and the floorplan check.
 
 Open:
-- Hold cells: 3,442 after the tree and 252 at global route, against the 880 that design review R10
-  budgets. 1,284 of them sit before the input pins' buffers (the ports' minimum input delay of 0)
-  and stay. 319 of the 329 before scan inputs sit on chain links between two clock leaves; a
-  restitch by leaf after the tree took them to 42 in run 10, a trial that was not routed.
-- Clock groups: the worst group is 18.5 ps from the mean against the 15 ps target. Run 10's finer
-  balance reached 10.2 ps, but its setup after global-route repair fell from -21.7 to -39.9 ps, so
-  it is not in the release flow (`runs/run10_tree_trial.rst`).
-- ECO stage: the release needed only Vt swaps, so no net was routed again. The branch that adds
-  cells and routes the touched nets ran end to end on a small block only; on this block a trial
-  with 19 hold buffers (before the hold swaps existed) was stopped after 50 minutes of detailed
-  routing with 576 markers, since each pass of the router visits the whole block.
-- Liberty views: the release's Liberty views hold only the late clock-to-output, so a top's
-  hold check on the block's outputs would take them about 68 ps late at SS. Early views are written by
-  `make views` since commit 6ccd231, after the release, and pass the view check on run 11's database.
-  The reset pins keep setup arcs from their 450 ps maximum delay, which the top must not time.
-- The banks have typical views only, so every figure that rests on their timing or power is an
-  estimate.
+- Release 1.1 sign-off: routing, DRC and LVS failed on wiring near the patch in run 12's first
+  sign-off. The fixes (wires over new cells routed again, a second check of each batch) are in
+  commits 396beaa, 2dfd10f and 6971aca; the repeat was running when this README was written.
+- Release 1.1's hand-off views and the integration notes' comparison with release 1.0 wait for
+  the sign-off.
+- Release 1.0 does not rebuild byte for byte on this session's machine from the clock tree stage
+  on (see Release 1.0), and the cause was not found.
+- The bench cannot tell a clear that drops the event of its own cycle from one that acts a cycle
+  later, since both look the same at the pins. A hand-made mutant of that kind survives; the
+  sign-off draw did not pick it.
+- Carried from release 1.0 and left for a later job on a new base: 3,442 hold cells after the tree
+  and 250 at global route against the 880 that design review R10 budgets; the worst clock group at
+  18.5 ps against 15 ps; a grid dense only where the current is drawn; spare cells for metal-only
+  changes. Liberty views: release 1.0's hold only the late clock-to-output (early views are written
+  by `make views` since 6ccd231), and the reset pins keep setup arcs from their 450 ps maximum
+  delay. The banks have typical views only, so figures that rest on them are estimates.
 
 ## Building and testing
 
 The tools are the installed EDA tools (Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Verilator, Icarus Verilog, KLayout, ImageMagick's `convert` for the pictures) and the
-sign-off command `signoff`, which the project needs: only its SIGNOFF PASS signs the block off.
-`build/` holds every result and may be a link to a cache folder.
+`$FLOW_HOME`, Verilator, Icarus Verilog, KLayout, GNU patch, ImageMagick's `convert` for the
+pictures) and the sign-off command `signoff`, which the project needs: only its SIGNOFF PASS signs
+the block off. `build/` holds every result and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run --early` |
-| `make place` | synthesis and the project's stages through detailed placement |
-| `make final` | clock tree, group balance, routing, the ECO stage, fill and the final database, netlist and GDS |
-| `make signoff` | everything from a clean checkout to GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (1 hour 49 minutes at 8 threads) |
-| `make views` | the hand-off views from the final database, each checked against it (13 minutes) |
-| `make pictures` | the layout picture and the congestion map at global route, small enough for `runs/` |
+| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check of release 1.1's RTL, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1, and release 1.0's flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run --early` |
+| `make place`, `make final` | release 1.0's stages through detailed placement, and on to its final database, netlist and GDS |
+| `make eco-final` | release 1.1: the patched copy, its synthesis, the patch, the ECO stages, fill and final database |
+| `make signoff` | everything from a clean checkout to release 1.1's GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make views` | release 1.1's hand-off views in `build/views`, each checked against its final database |
+| `make eco-report` | slack at SS, TT and FF, the spread of each clock group that took a new flop, and the clock tree's levels, on release 1.0's and release 1.1's final databases |
+| `make eco-frozen` | `signoff/tmu.frozen.toml` from the patch stage's reports |
+| `make pictures` | release 1.0's layout picture and congestion map |
 | `make pin-order` | `doc/pin_order.rst` from the pins stage's database |
+
+Every stage reruns only when the content of its inputs changes. The routing stages' stamps hold
+the thread count, so run every later target (`views`, `eco-report`, `signoff`) with the
+`THREADS` of the run it reads, or make routes the block again. The times in this README and in
+`runs/` are those of this project's machine (15 cores, 47 GB); another machine took 2 hours 49
+minutes for run 11's `make signoff`, 1 hour 35 minutes of it in detailed routing.
