@@ -140,8 +140,33 @@ Fixes and the repeat
   escaped form (6971aca).
 
 In the repeat the first batch of 186 nets routed with 0 router markers, and the check found 32
-markers against other nets. The nets involved were routed again in batches of 57, 24, 4 and 2
-nets, which left 16, 12, 4 and 1 check markers.
+markers against other nets, mostly corner spacing on M2 and M3. The nets involved were routed
+again in batches of 57, 24, 4 and 2 nets, which left 16, 12, 4 and 1 check markers. The second
+planned batch, 532 nets, then routed with 0 router markers after one held net was released, and
+its check found 32 markers, of which a batch of 59 nets left 16. A net routed again twice with a
+marker left stops the stage, so the repeat was heading for a stop on one or more markers when the
+session ended. It was stopped there, before the timing stage, and release 1.1 was not judged
+again.
+
+Each new route clears the marker it was made for and meets a held wire elsewhere, since the
+router still cannot see corner spacing to a held shape. A blockage over one gap does not keep it
+from the next. The next attempt should let the router see the held wires as regular wires of
+other nets in the area it routes (for example by making the held nets within a few microns of the
+batch regular and routing them with it, so that the router's own checker judges them), rather
+than checking after the route.
+
+Clock groups and tree
+=====================
+
+``make eco-report`` read both databases at SS with extracted parasitics (``run12_clock.txt``). The
+release 1.1 figures are those of the first sign-off's database. The new flops hung on existing
+leaves moved no group much: the status hold group (53 to 56 flops) from 2.0 to 2.9 ps of spread,
+the ungated ``cfg_clk`` group (10 to 16 flops) from 0.7 to 2.1 ps, and the ungated ``clk`` group
+(504 to 505 flops) stayed at 53.9 ps. ``clk`` reaches its registers through up to 12 tree
+levels. The mean arrival is 58.7 ps after the first level (the pin's buffers), 110.4 ps after the
+third, 227.8 ps after the seventh and 303.3 ps after the ninth, where most leaf buffers sit, and
+the registers see 307.5 ps on average. Levels 4, 7 and 8 take the longest steps, 36.9, 30.8 and
+43.9 ps. ``cfg_clk`` takes six levels to 145 ps.
 
 Mishap
 ======
