@@ -126,7 +126,7 @@ views are estimates. A dash means the run did not reach that step.
    * - 12
      - release 1.0 rebuilt from 1dfae02, then release 1.1 by ECO (01d16a8 and later)
      - release 1.1 final database and sign-off: 26 passed, routing, drc and lvs failed near the
-       patch; routing repeated with the fixes
+       patch; the repeat with the fixes stopped in ECO routing on 28 corner-spacing markers
      - +12.1
      - 0
      - +6.0 (FF)

@@ -143,10 +143,16 @@ In the repeat the first batch of 186 nets routed with 0 router markers, and the 
 markers against other nets, mostly corner spacing on M2 and M3. The nets involved were routed
 again in batches of 57, 24, 4 and 2 nets, which left 16, 12, 4 and 1 check markers. The second
 planned batch, 532 nets, then routed with 0 router markers after one held net was released, and
-its check found 32 markers, of which a batch of 59 nets left 16. A net routed again twice with a
-marker left stops the stage, so the repeat was heading for a stop on one or more markers when the
-session ended. It was stopped there, before the timing stage, and release 1.1 was not judged
-again.
+its check found 32 markers, which batches of 59 and 24 nets took to 16 and 6. A net whose marker
+comes back after it was routed again twice is not tried again, and the stage stopped as it
+should::
+
+    nets_routed 801, nets_added_for_spacing 83, drc_markers 0, check_markers_found 119,
+    check_markers_left 28, held_nets_changed 0, nets_unrouted 0, runtime_seconds 2399
+    Error: eco_route.tcl, 619 28 check markers remain, see build/eco/reports/eco_route_drc.rpt
+
+Of the 119 markers found, 118 were corner spacing (74 on M3, 44 on M2) and one an end-of-line
+keep-out on M2. 801 nets is 1.18% of the block's. Release 1.1 was not judged again.
 
 Each new route clears the marker it was made for and meets a held wire elsewhere, since the
 router still cannot see corner spacing to a held shape. A blockage over one gap does not keep it

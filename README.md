@@ -15,9 +15,9 @@ Release 1.0 (commit f1264f9, run 11) is **signed off**: `SIGNOFF PASS tmu: 28 pa
 write, as an ECO on release 1.0's routed database. It is **not signed off yet**. Its first sign-off,
 in run 12 on commit 01d16a8, passed 26 checks, with `frozen`, `equiv`, `rtl`, `crossings`, `slack`
 and the project's own checks among them, and failed `routing`, `drc` and `lvs` on wires near the
-patch. The fixes are committed. With them the routing stage's own check still finds corner-spacing
-markers after each new route, and the repeat was stopped before it was judged again (see Release
-1.1 below and `runs/run12_release_1_1.rst`). Release 1.0 stays the signed-off block.
+patch. The fixes are committed. With them the routing stage's own check still found corner-spacing
+markers after each new route, and the repeat stopped on 28 of them before the timing stage (see
+Release 1.1 below and `runs/run12_release_1_1.rst`). Release 1.0 stays the signed-off block.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
@@ -98,8 +98,8 @@ build folder, at 8 threads:
 The router holds kept wires fixed and never checks them against a new cell or for corner spacing,
 so the patch stage now routes again every net with a wire on M1 or M2 over a new cell (717 nets
 to route, 1.05% of the nets), and the routing stage checks each batch again in a session in which
-every net is regular and routes the nets with a marker again. That check converges slowly and
-was still finding markers when the repeat was stopped (see Status). The clock groups of the new
+every net is regular and routes the nets with a marker again. That check converged slowly and
+the stage stopped with 28 markers left (see Status). The clock groups of the new
 flops and the clock tree's levels are written by `make eco-report`; run 12's report of the first
 sign-off's database is in `runs/run12_clock.txt`.
 
@@ -143,11 +143,12 @@ Open:
   The fixes (wires over new cells routed again, a second check of each batch in a session where
   every net is regular) are in commits 396beaa, 2dfd10f and 6971aca. In the repeat each batch
   routed with 0 router markers, but the check kept finding corner-spacing markers against held
-  wires: 32, then 16, 12, 4 and 1 as the nets were routed again, and 32 then 16 in the second
-  batch. The router cannot see corner spacing to a held (special) wire, so each new route meets
-  another one. The repeat was stopped before the timing stage and not judged. The next attempt
-  should route the held nets near each batch as regular nets with it. This is the third
-  attempt's state; release 1.0 stays the signed-off block until release 1.1 passes.
+  wires: 32, then 16, 12, 4 and 1 as the nets were routed again, and 32, 16 and 6 in the second
+  batch. The stage stopped with 28 markers left after 801 nets (1.18%) and 40 minutes, so the
+  repeat was not judged. The router cannot see corner spacing to a held (special) wire, and each
+  new route meets another one. The next attempt should route the held nets near each batch as
+  regular nets with it, so that the router's own checker judges them. Release 1.0 stays the
+  signed-off block until release 1.1 passes.
 - Release 1.1's hand-off views and the integration notes' comparison with release 1.0 wait for
   the sign-off.
 - Release 1.0 does not rebuild byte for byte on this session's machine from the clock tree stage
