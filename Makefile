@@ -128,7 +128,7 @@ DATABASE ?= $(FLOW)/8_place.odb
 check-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(STAGE) $(DATABASE)
 
-early:
+early: $(ECO)/design.json
 	signoff run signoff/tmu.toml --early $(DATABASE) --out $(BUILD)/signoff/early
 
 # PIN ORDER
