@@ -128,8 +128,8 @@ DATABASE ?= $(FLOW)/8_place.odb
 check-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(STAGE) $(DATABASE)
 
-early: $(ECO)/design.json
-	signoff run signoff/tmu.toml --early $(DATABASE) --out $(BUILD)/signoff/early
+early:
+	signoff run signoff/tmu_1_0.toml --early $(DATABASE) --out $(BUILD)/signoff/early
 
 # PIN ORDER
 # The order and position of every pin, written from the pins stage's database into the documents.
