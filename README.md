@@ -172,7 +172,7 @@ the block off. `build/` holds every result and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check of release 1.1's RTL, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1, and release 1.0's flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run --early` |
+| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check of release 1.1's RTL, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1, and release 1.0's flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run signoff/tmu_1_0.toml --early` |
 | `make place`, `make final` | release 1.0's stages through detailed placement, and on to its final database, netlist and GDS |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the patch, the ECO stages, fill and final database |
 | `make signoff` | everything from a clean checkout to release 1.1's GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
