@@ -26,6 +26,12 @@ proc peak_memory_mb {} {
 # whole block loaded its first pass outgrew 12 GB and pin access took 5 to 13 minutes. The session therefore
 # keeps only the cells, held shapes and grid shapes near the guides of its batch. A new shape within a
 # micron of the cut could have missed a removed neighbour, so those are counted.
+# Held nets stay special because the router could not work next to kept regular wires. Tried on run 12's
+# patched database with the held nets near a batch kept whole and regular (with or without their guides,
+# or only those within 0.3 um of the batch's earlier wires, less the nets that a check before routing
+# named), the router's first pass left 730 to 786 markers against 340 in this mode, and took 4.5 to 8.5
+# minutes against 1.6. A check of the kept wires alone, before routing, found 244 to 592 markers of the
+# router's own rules (line-end keep-out mostly) on wires that sign-off's DRC passes.
 if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_STEP) ne "check"} {
   set scratch $::env(ECO_ROUTE_SCRATCH)
   set start [clock seconds]
@@ -294,9 +300,10 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_STEP) eq "check"}
   set size [expr {20 * $micron}]
   set channel [open $scratch/route_nets.txt]
   set batch [dict create]
-  foreach name [read $channel] { dict set batch $name 1 }
+  foreach name [read $channel] { dict set batch [string map {\\ ""} $name] 1 }
   close $channel
 
+  # Names are compared without the backslashes that escape their brackets.
   set tiles [dict create]
   dict for {name unused} $batch {
     set wire [[net_named $block $name] getWire]
@@ -418,9 +425,14 @@ note batches [llength $batches]
 # ROUTE BATCH BY BATCH
 # A DRT-1231 stop names a pin without access point. Its net joins the batch, losing its wire if it was
 # held, and the batch runs again. Each batch's wires are copied before the next batch's DEF is written.
-# A marker from the check session sends both of its nets to a batch of their own right after, where the
-# router sees them as regular nets. A held net that goes so joins the routed set and counts. A net is sent
-# at most twice.
+# A marker from the check session sends both of its nets to a batch of their own, routed next, where the
+# router sees them as regular nets. A held net that goes so joins the routed set and counts. Each round
+# meets fewer held corners, so a net is sent at most six times: sent at most twice, run 12's repeat found
+# 32, 16, 12, 4 and 1 markers in the rounds of its first batch and stopped on 28 at nets sent twice.
+# Added to the next planned batch instead, the nets took its scratch session to 10.3 GB. Sent alone with
+# a routing blockage over the gap, the batch's nets met the blockages near their own pins on M2 (11 router
+# markers left in the first such batch). Held nets kept regular in the scratch session fared worse still
+# (see SCRATCH SESSION).
 set encoder [odb::dbWireEncoder]
 set added {}
 set spacing {}
@@ -549,7 +561,7 @@ for {set number 1} {$number <= [llength $batches]} {incr number} {
     set channel [open $drc_report a]
     puts $channel "check: $marker"
     close $channel
-    if {[dict exists $repairs $name] && [dict get $repairs $name] == 2} {
+    if {[dict exists $repairs $name] && [dict get $repairs $name] == 6} {
       lappend check_left $marker
       continue
     }
