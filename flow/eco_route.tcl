@@ -449,8 +449,8 @@ for {set number 1} {$number <= [llength $batches]} {incr number} {
   set log $reports/eco_route_batch$number.log
   set attempt 1
   while {1} {
-    # The first attempt stops at 10 router iterations. Markers left then are read, and each held net that
-    # a marker names joins the batch, so that the router may move its wire too.
+    # The first attempt stops at 10 router iterations. Markers left then are read, and each held net or net
+    # of an earlier batch that a marker names joins the batch, so that the router may move its wire too.
     set ::env(ECO_ROUTE_END_ITER) [expr {$attempt == 1 ? 10 : 64}]
     if {![run_scratch route [lindex $batches $number-1] $log]} {
       set channel [open $scratch/drc.rpt]
@@ -460,11 +460,19 @@ for {set number 1} {$number <= [llength $batches]} {incr number} {
       set released 0
       foreach line $sources {
         foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-          if {![regexp {^net:(.*)$} $source -> name] || ![dict exists $held $name]} continue
-          puts "eco_route marker on held net $name, routing it again"
-          dict unset held $name
-          dict set route $name [$block findNet $name]
-          lappend added $name
+          if {![regexp {^net:(.*)$} $source -> name]} continue
+          set name [[net_named $block $name] getName]
+          if {$name in [lindex $batches $number-1]} continue
+          if {[dict exists $held $name]} {
+            puts "eco_route marker on held net $name, routing it again"
+            dict unset held $name
+            dict set route $name [$block findNet $name]
+            lappend added $name
+          } elseif {[dict exists $route $name]} {
+            puts "eco_route marker on $name of an earlier batch, routing it again"
+          } else {
+            continue
+          }
           for {set later $number} {$later < [llength $batches]} {incr later} {
             lset batches $later [lsearch -all -inline -exact -not [lindex $batches $later] $name]
           }
