@@ -7,7 +7,7 @@ ECO_MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR
 yosys_json = yosys -q -p "$(foreach lib,$(ECO_LIBERTY) $(ECO_MACRO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); \
 	hierarchy -top tmu; write_json $(2)"
 
-.PHONY: eco-patch eco-route eco-timing eco-final eco-frozen eco-report
+.PHONY: eco-patch eco-route eco-timing eco-final eco-frozen eco-report eco-picture
 
 # PATCH
 # The fan-in cones of the changed registers, from the released and the changed synthesis.
@@ -41,12 +41,15 @@ $(ECO_FLOW)/21_patch.odb: $(BUILD)/stamps/eco_patch.sum
 $(BUILD)/stamps/eco_patch.sum: $(FLOW)/13_final.odb $(ECO)/patch.json $(ECO_FLOW)/start.spef
 
 # ROUTING OF THE TOUCHED NETS
+# The stage stops on any marker; the ECO's stop at 2% of the nets routed again is checked after it, and the
+# database is removed when the check fails.
 STAMP_VARS_eco_route = $(THREADS)
 STAMP_FILES_eco_route = $(ECO_FLOW)/21_patch.odb flow/libraries.tcl flow/eco_route.tcl flow/eco_wires.tcl $(MODE_SDC)
 eco-route: $(ECO_FLOW)/22_route.odb
 $(ECO_FLOW)/22_route.odb: $(BUILD)/stamps/eco_route.sum
 	$(call run_stage,flow/eco_route.tcl,22_eco_route,INPUT=$(ECO_FLOW)/21_patch.odb OUTPUT=$@ REPORTS=$(ECO_REPORTS) \
 		SDC=$(MODE_SDC) THREADS=$(THREADS))
+	python3 scripts/eco_reroute.py $(ECO_REPORTS)/eco_patch.txt $(ECO_REPORTS)/eco_route.txt || { rm -f $@; exit 1; }
 $(BUILD)/stamps/eco_route.sum: $(ECO_FLOW)/21_patch.odb
 
 # TIMING, FILL AND FINAL VIEWS
@@ -86,3 +89,15 @@ eco-report: $(ECO_FLOW)/13_final.odb
 	$(call run_stage,flow/eco_report.tcl,27_eco_report_final,INPUT=$< SDC=$(MODE_SDC) \
 		REPORT=$(ECO_REPORTS)/eco_final.txt SCRATCH=$(ECO_REPORTS)/scratch_final CLOCK_GROUPS=$(ECO_CLOCK_GROUPS))
 	cat $(ECO_REPORTS)/eco_start.txt $(ECO_REPORTS)/eco_final.txt
+
+# PICTURE
+# Release 1.1's final layout, drawn by the release's picture scripts, with every cell whose shape is not in
+# release 1.0's final database (the patch and the resized cells) drawn white, as the pins are.
+eco-picture: $(ECO_FLOW)/13_final.odb $(FLOW)/13_final.odb
+	mkdir -p $(ECO_REPORTS)/final
+	$(call run_stage,flow/geometry.tcl,28_eco_geometry_start,INPUT=$(FLOW)/13_final.odb GEOMETRY=$(ECO_REPORTS)/final/start.tsv)
+	$(call run_stage,flow/geometry.tcl,28_eco_geometry_final,INPUT=$< GEOMETRY=$(ECO_REPORTS)/final/final.tsv)
+	awk 'NR == FNR { start[$$0] = 1; next } !($$0 in start) { $$1 = "pin"; marked++ } { print } \
+		END { print "eco-picture: " marked + 0 " shapes marked" > "/dev/stderr" }' \
+		$(ECO_REPORTS)/final/start.tsv $(ECO_REPORTS)/final/final.tsv > $(ECO_REPORTS)/final/marked.tsv
+	klayout -b -rd geometry=$(ECO_REPORTS)/final/marked.tsv -rd picture=$(ECO_REPORTS)/final/layout.png -r flow/picture.py
