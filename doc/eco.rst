@@ -116,17 +116,54 @@ scratch sessions, child processes that read a DEF of the patched database:
   joins the batch and the batch is routed again, so that the router may move that wire too. A stop on
   DRT-1231 (a pin without an access point) is handled the same way.
 - The router's checker skips corner spacing to special wires, so each batch is checked again in a
-  fresh session in which every net is regular, over 20 um squares that the batch's wires touch. A net
-  with a marker there against another net is routed again in a batch of its own, with a blockage over
-  the gap. Run 12's first sign-off found corner-to-corner markers on M2 and M3 near the patch before
-  this check was added.
+  fresh session in which every net is regular, over 20 um squares that the batch's wires touch. Both
+  nets of a marker there, the batch's net and the held one, are routed again in a batch of their own,
+  routed next, where the router sees them as regular nets; the held one then counts as routed again.
+  Each round meets fewer held corners, and a net is sent at most six times. Run 12's first sign-off
+  found corner-to-corner markers on M2 and M3 near the patch before this check was added.
 - The batch's wires are rebuilt in the database from the scratch session's encoding, and their shapes
   must equal the scratch session's. Every other wire is compared with its print from before.
 
+Three ways of routing next to the held wires were tried on run 12's patched database (the first
+batch of 186 nets, and a repair batch of 26 nets) and are not used:
+
+- Held nets near the batch kept whole and regular, with their wires, so that the router's checker
+  judges corner spacing to them. The router's checker found 244 to 592 markers of its own rules on
+  those kept wires before routing (line-end keep-out mostly), which sign-off's DRC passes, and set
+  out to clear them by moving the wires. Its first pass then left 730 to 786 markers and took 4.5 to
+  8.5 minutes, against 340 markers and 1.6 minutes with special wires. Giving those nets their
+  guides, keeping only the nets within 0.3 um of the batch's earlier wires, and holding the nets
+  that a check before routing named as special wires did not change that.
+- The batch's net of a marker sent alone, with a routing blockage over the gap: on M2 the blockages
+  lay next to the nets' own pins, and 11 router markers were left after ten passes.
+- Sent at most twice (run 12's repeat): the rounds of the first batch found 32, 16, 12, 4 and 1
+  markers, and the stage stopped on 28 at nets already sent twice.
+
 The stage fails on any marker, any net left without a wire, any held wire that changed, any copied wire
 that differs, and any new shape within a micron of the edge of the area that a session kept, since a
-neighbour's shape there could have been left out. Nets routed again count toward the timing stage's stop
-at 2% of the nets.
+neighbour's shape there could have been left out. The timing stage's own stop at 2% counts only the nets
+that it touches itself, so scripts/eco_reroute.py checks the routing stage's count after it: the stage's
+database is removed when more than 2% of the nets were routed again. The script was seen to fail on the
+reports in tests/cases/eco_reroute (1,400 of 68,074 nets, and a report without the figure). Run 13 built
+its routing stage's database before the check was added to the rule; the script, run on its reports,
+passes: 813 of 68,074 nets (1.19%), as it did inside the rule in run 14.
+
+In run 13 (``runs/run13_release_1_1.rst``) the stage routed 813 nets in 11 batches: two planned
+batches of 186 and 546 nets, whose checks found 21 and 34 markers, and nine repair batches that took
+them to 0 (21, 9, 5, 0 and 34, 13, 7, 4, 4, 2, 0). It took 45 minutes at 8 threads, and a scratch
+session peaked at 7.3 GB.
+
+The first attempt of a batch releases the held nets that a router marker names and, since a14f45d,
+the nets routed in an earlier batch, which the scratch session holds as special wires too. Without
+the second, the stage stopped on run 12's patched database on such a short (M2, a net of the second
+planned batch against one of the first batch's repairs); with it, the stage routed that database
+clean: 837 nets (1.23%), 149 check markers found and 0 left, 0 router markers, 56 minutes at 6
+threads. Run 13 did not meet the case, and run 14 repeated run 13's routing with a14f45d to the
+same result.
+
+Known weaknesses of the ECO scripts: the clock group lookup (group_of) is written in both
+flow/eco_patch.tcl and flow/eco_report.tcl, and the loading of the corners is repeated across the ECO
+scripts.
 
 Sign-off
 --------

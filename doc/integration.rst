@@ -21,15 +21,29 @@ Register map
    has passed. Software that wrote to these addresses expecting no effect must change.
 
 Pins, abstract and port timing
-   No pin was added, removed or moved: the ECO keeps ports, pins, pin order and outline, and
-   sign-off's frozen check holds them. Release 1.1's views and their comparison with release
-   1.0's are written once release 1.1 is signed off (``make views``, then
-   ``scripts/compare_views.py build/views-1.0 build/views``).
+   No pin was added, removed or moved: release 1.1's abstract has the same 1,189 pins with the
+   same shapes, and the same size, as release 1.0's, and port capacitances changed by at most
+   0.05 fF (cfg_clk). The ECO kept ports, pins, pin order and outline, and sign-off's frozen
+   check held them. Figures from ``scripts/compare_views.py build/views-1.0 build/views`` and
+   the same Liberty tables, on run 13's views of both releases.
+
+   The register port's inputs now feed the clear logic, so their own arcs moved. At SS,
+   reg_req's setup rose from 110.3 to 218.8 ps and reg_write's from 100.6 to 199.4 ps, and
+   reg_addr's hold by up to 53.9 ps (reg_addr[4], from -59.2 to -5.3 ps); at FF, reg_addr[4]
+   now needs 11.4 ps of hold where it needed -16.5. The port's worst figures hardly moved: the
+   largest setup on cfg_clk is reg_addr[1]'s, 328.3 ps at SS (release 1.0: 334.2), and the
+   largest hold reg_req's, 63.3 ps at SS and 50.5 at FF (64.2 and 50.8), within the budgets
+   of the Interface description. Clock-to-output on clk moved by -3.7 to +8.5 ps at SS
+   (median +0.6 ps, 119 of 7,644 table values by more than 1 ps, scan_out[7] the most), -2.3
+   to +5.9 ps at TT and -1.6 to +4.2 ps at FF; on cfg_clk by at most +5.5 ps (reg_ack). A
+   top that budgeted release 1.0's views to the picosecond should rerun its timing with
+   release 1.1's.
 
 Inside the block
    Ten flops were added, and three scan chains are longer: chain 8 by one flop (461),
    chain 10 by three (463) and chain 15 on cfg_clk by six (85). The chain list in the views
-   gives every chain's length and ends, and the ends did not change.
+   gives every chain's length and ends, and the ends did not change. The tables below are
+   release 1.1's, from run 13.
 
 
 Outline and placement
@@ -99,11 +113,11 @@ same insertion in their arcs.
 ===================================  ========  ========  ========
 mean clock arrival at the registers  SS        TT        FF
 ===================================  ========  ========  ========
-clk                                  307.1 ps  229.4 ps  186.3 ps
-cfg_clk                              144.3 ps  105.8 ps  84.8 ps
+clk                                  307.3 ps  229.6 ps  186.4 ps
+cfg_clk                              145.4 ps  106.8 ps  85.7 ps
 ===================================  ========  ========  ========
 
-The registers on port paths lie within 15.4 ps of clk's mean arrival at every corner.
+The registers on port paths lie within 15.5 ps of clk's mean arrival at every corner.
 In scan shift both clocks run at 10 ns (100 MHz) with scan_en high.
 
 
@@ -117,34 +131,36 @@ cell, so the top's own drivers count once. Setup is taken with the late data pat
 early capture clock, and hold with the early data path and the late capture clock. Some
 arcs of the release's views at 4 fF, the largest of rise and fall (the setup and hold of an
 input are counted from the clock edge at the clk pin, so a negative setup lets data arrive
-after that edge):
+after that edge; release 1.1's views, run 13):
 
 ============  =======  ===============  ======  ======  =====
 pin           clock    arc (ps)         SS      TT      FF
 ============  =======  ===============  ======  ======  =====
-ld_data[0]    clk      hold             180.1   152.1   137.4
-ld_data[0]    clk      setup            -91.9   -90.7   -85.9
-ld_data[511]  clk      hold             202.9   166.7   145.8
-ld_data[511]  clk      setup            -121.1  -108.2  -96.2
-ld_valid      clk      hold             204.3   167.7   147.6
-ld_valid      clk      setup            -123.2  -106.0  -95.9
-op_code[0]    clk      hold             186.1   139.7   117.5
-op_code[0]    clk      setup            52.1    33.3    24.5
-reg_wdata[0]  cfg_clk  hold             54.9    47.1    45.8
-reg_wdata[0]  cfg_clk  setup            -6.6    -14.1   -16.4
-scan_in[0]    clk      hold             193.7   162.3   142.5
-scan_in[0]    clk      setup            -110.1  -98.3   -90.2
-cmp_valid     clk      clock-to-output  583.2   427.2   337.1
-op_ready      clk      clock-to-output  464.6   344.6   277.7
-reg_rdata[0]  cfg_clk  clock-to-output  258.8   184.5   143.9
-st_data[0]    clk      clock-to-output  469.2   344.3   274.1
-st_data[511]  clk      clock-to-output  467.5   343.3   274.5
+ld_data[0]    clk      hold             180.5   152.4   137.6
+ld_data[0]    clk      setup            -92.2   -91.0   -86.1
+ld_data[511]  clk      hold             203.3   167.0   146.0
+ld_data[511]  clk      setup            -121.4  -108.5  -96.4
+ld_valid      clk      hold             205.0   168.2   147.9
+ld_valid      clk      setup            -123.8  -106.5  -96.1
+op_code[0]    clk      hold             186.4   139.9   117.8
+op_code[0]    clk      setup            51.7    33.2    24.3
+reg_wdata[0]  cfg_clk  hold             55.6    47.8    46.5
+reg_wdata[0]  cfg_clk  setup            -7.2    -15.1   -17.0
+scan_in[0]    clk      hold             194.0   162.6   142.8
+scan_in[0]    clk      setup            -110.4  -98.5   -90.5
+cmp_valid     clk      clock-to-output  583.2   427.3   337.2
+op_ready      clk      clock-to-output  464.7   344.7   277.7
+reg_rdata[0]  cfg_clk  clock-to-output  258.8   184.6   144.0
+st_data[0]    clk      clock-to-output  469.8   344.7   274.4
+st_data[511]  clk      clock-to-output  468.1   343.8   274.9
 ============  =======  ===============  ======  ======  =====
 
-The release's views carry one clock-to-output per arc, the late one, so a top that reads
-them for hold takes the outputs about 68 ps late at SS (st_data[0]: 468.4 ps late, 400.5 ps
-early). ``make views`` after the release also writes an early view for each corner
-(``tmu_SS_early.lib`` and so on) with the earliest clock-to-output, to be read with
+Release 1.0's views as handed off carried one clock-to-output per arc, the late one, so a top
+that reads them for hold takes the outputs about 68 ps late at SS (release 1.1, st_data[0]
+rising at 4 fF: 469.8 ps late, 401.7 ps early). ``make views`` now also writes an early view
+for each corner (``tmu_SS_early.lib`` and so on) with the earliest clock-to-output, and
+release 1.1's hand-off includes them (checked in run 13: no pin differs from the late view in
+more than clock-to-output), to be read with
 ``read_liberty -min`` beside the late view's ``read_liberty -max``. The pair holds only with
 propagated clocks at the top. rst_n and cfg_rst_n carry setup arcs from their 450 ps
 maximum delay, and the top must not time them, since both resets are asynchronous.
@@ -210,8 +226,8 @@ restitched after the clock tree so that neighbours in a chain share a clock leaf
 =======  =======  ==========  =============================
 chains   clock    length      ports
 =======  =======  ==========  =============================
-0 to 14  clk      459 or 460  scan_in[0:14], scan_out[0:14]
-15       cfg_clk  79          scan_in[15], scan_out[15]
+0 to 14  clk      459 to 463  scan_in[0:14], scan_out[0:14]
+15       cfg_clk  85          scan_in[15], scan_out[15]
 =======  =======  ==========  =============================
 
 scan_en must be 0 in functional mode. In shift mode it is 1, both clocks run at 100 MHz, and

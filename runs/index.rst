@@ -133,6 +133,26 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 3 (drc), 54 (router check)
      - 9,035
+   * - 13
+     - release 1.0 rebuilt from aa1e7f8 on a clean clone (equal to run 11's), then release 1.1 by
+       ECO with the routing stage of ffa7bf2
+     - release 1.1 final database, GDS, sign-off and views: SIGNOFF PASS
+     - +10.6
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 9,035
+   * - 14
+     - run 13's build folder copied, ECO from the routing stage on with a9ad6f7
+     - release 1.1 again: final DEF and netlist byte for byte run 13's; SIGNOFF PASS with the
+       record compared
+     - +10.6
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 9,035
 
 Records:
 
@@ -148,3 +168,4 @@ Records:
 - `run10_tree_trial.rst`: scan chains restitched by clock leaf and a finer group balance, stopped at global route.
 - `run11_release.rst`: the release run of release 1.0, with the ECO stage; every check in `run11_checks.rst`, the worst paths in `run11_paths.txt`, the congestion map and the layout in `run11_congestion.png` and `run11_final.png`.
 - `run12_release_1_1.rst`: release 1.0 rebuilt, and release 1.1 made from it by the ECO stages; the first sign-off of release 1.1 and the routing fixes that followed it.
+- `run13_release_1_1.rst`: the release run of release 1.1 from a clean clone: release 1.0 rebuilt, the ECO, SIGNOFF PASS and the views; the clock groups in `run13_clock.txt`, the layout in `run13_final.png`; run 14's repeat of its ECO with the later routing stage.

@@ -135,7 +135,9 @@ Fixes and the repeat
   over a new cell, so that the router routes it with the patch (396beaa): 349 such nets, 717 nets
   to route in all.
 - The routing stage checks each batch again in a fresh session in which every net is regular, and
-  routes each net with a marker against another net again, with a blockage over the gap (2dfd10f).
+  routes both nets of each marker against another net again, in a batch of their own (2dfd10f).
+  This record first said that a routing blockage was put over the gap; no committed version of the
+  stage made one (corrected in run 13's record).
   A net name with brackets crashed the first repeat, and names are now matched to the database's
   escaped form (6971aca).
 
@@ -155,11 +157,11 @@ Of the 119 markers found, 118 were corner spacing (74 on M3, 44 on M2) and one a
 keep-out on M2. 801 nets is 1.18% of the block's. Release 1.1 was not judged again.
 
 Each new route clears the marker it was made for and meets a held wire elsewhere, since the
-router still cannot see corner spacing to a held shape. A blockage over one gap does not keep it
-from the next. The next attempt should let the router see the held wires as regular wires of
+router still cannot see corner spacing to a held shape. The next attempt should let the router see the held wires as regular wires of
 other nets in the area it routes (for example by making the held nets within a few microns of the
 batch regular and routing them with it, so that the router's own checker judges them), rather
-than checking after the route.
+than checking after the route. (Run 13's record gives what was tried next: held nets kept regular
+were rejected, and sending a net up to six times converged.)
 
 Clock groups and tree
 =====================

@@ -8,16 +8,14 @@ operands. A grid of four K-groups by four columns of dot cells gives one 16x16x6
 every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run
 and there is no separate flat-timing step.
 
-![Signed-off layout of release 1.0, run 11](runs/run11_final.png)
+![Release 1.1, run 13: the patch's cells in white](runs/run13_final.png)
 
-Release 1.0 (commit f1264f9, run 11) is **signed off**: `SIGNOFF PASS tmu: 28 passed`, setup
-+10.1 ps at SS and hold +6.1 ps at FF. Release 1.1 adds a clear of the error counts on a register
-write, as an ECO on release 1.0's routed database. It is **not signed off yet**. Its first sign-off,
-in run 12 on commit 01d16a8, passed 26 checks, with `frozen`, `equiv`, `rtl`, `crossings`, `slack`
-and the project's own checks among them, and failed `routing`, `drc` and `lvs` on wires near the
-patch. The fixes are committed. With them the routing stage's own check still found corner-spacing
-markers after each new route, and the repeat stopped on 28 of them before the timing stage (see
-Release 1.1 below and `runs/run12_release_1_1.rst`). Release 1.0 stays the signed-off block.
+Release 1.1 is **signed off**: run 13, a clean clone whose flow files are those of commit ffa7bf2,
+gave `SIGNOFF PASS tmu: 29 passed`, with `frozen` judged and passing, setup +10.6 ps at SS and hold
++6.2 ps at FF. Release 1.1 adds a clear of the error counts on a register write, made as a
+functional ECO on release 1.0's routed database: 286 cells added, 152 removed, 0 moved, 813 nets
+routed again (1.19%). Release 1.0 (commit f1264f9, run 11) stays signed off as it was; run 13
+rebuilt it from this repository before the ECO, with run 11's final DEF and netlist byte for byte.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
@@ -26,40 +24,45 @@ integration notes `doc/integration.rst` and the release 1.1 ECO `doc/eco.rst`. R
 
 ## Targets and results
 
-The table is release 1.0's, the signed-off block.
+The table is release 1.1's, the block to integrate. Every figure comes from run 13, the release run
+(`runs/run13_release_1_1.rst`): on a fresh clone with `build/` an empty cache folder, `make final
+THREADS=8`, then `make signoff THREADS=8 SIGNOFF_ARGS=--record`, then `make views views-1.0
+eco-report THREADS=8`. The clone was at aa1e7f8 for release 1.0's stages and the patch, and at
+ffa7bf2, which changed only the routing stage, from the routing stage on. Later commits change
+the routing stage's release of nets after a first attempt and add the check of its 2% stop, which
+run 14 repeated with the same final layout (see Status), and otherwise documents, records and the
+`eco-picture` target. Timing is at SS (0.63 V, 100 C) with 5% OCV,
+the locked uncertainty, scan flops and clock gates in; anything that rests on the SRAMs'
+typical-only views is an estimate.
 
-Every figure comes from run 11, the release run: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a
-fresh clone of the release commit f1264f9 with `build/` an empty cache folder (`runs/run11_release.rst`).
-The RTL is the frozen RTL, last changed in b74d135. Timing is at SS (0.63 V, 100 C) with 5% OCV, the
-locked uncertainty, scan flops and clock gates in; anything that rests on the SRAMs' typical-only
-views is an estimate.
-
-| target | specification | measured (run 11) | source |
+| target | specification | measured (run 13) | source |
 |---|---|---|---|
 | tile multiply (16x16x64) | at most 272 cycles | 272 cycles | bench run workload; signoff `goals` |
 | four sign pairs against the model | bit exact | all pass | bench run directed |
 | store latency | at most 5 cycles | 3 (register tile), 5 (accumulator) | bench assertion, every STORE |
 | dependent operations | no bubble | asserted on every back-to-back pair, pass | all nine bench runs |
-| coverage | 90% lines and branches | 100% and 100% | signoff `coverage`; also in CI |
+| count clear (release 1.1) | a write to an error count clears it, and only it | each count alone, with a same-cycle event, at saturation, in traffic and mid-round, back to back, in and after a core reset, with a configuration reset in flight: pass | bench runs registers and errors |
+| coverage | 90% lines and branches | 100% (476 of 476) and 100% (189 of 189) | signoff `coverage`; also in CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`; also in CI |
 | gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | signoff `gatesim` |
-| equivalence | final = synthesized = RTL | proved for every output, register, clock, reset and bank input, with scan_en at 0 (the scan outputs are left to the scan shift check) | signoff `equiv`, `rtl` |
-| size | about 50,000 cells, columns 2 to 4 | 57,172 cells without buffers and ties (60,067 synthesized), 4 columns | signoff `size`, `goals`; column choice in run 1 |
-| clock | 909 ps | setup +10.1 ps at SS, +126.8 at TT, +167.4 at FF; shift mode +375.2 ps (SRAM paths are estimates) | signoff `slack`; ECO stage |
-| hold | no violation | +6.1 ps at FF, +14.2 at TT, +13.4 at SS | signoff `slack`; ECO stage |
-| port registers | within 45.5 ps of the mean clock arrival | 15.4 ps at SS; clock pin slew 43.8 ps at TT (limit 60) | signoff `clocks` |
-| clock groups | worst group within 15 ps of the mean | 18.5 ps (open, see below) | clock tree stage summary |
+| equivalence | final = synthesized = RTL | proved for every output, register (6,984), clock, reset and bank input, with scan_en at 0 (the scan outputs are left to the scan shift check); 7,017 RTL registers against the RTL | signoff `equiv`, `rtl` |
+| ECO | no cell or wire of release 1.0 moves unless the change needs it; at most 2% of nets routed again; no marker | ports, pins, pin order, outline, placement and clock tree kept; 286 cells added, 152 removed, 4 resized, 0 moved; 813 nets routed again by the routing stage (1.19%), 943 nets whose wiring differs in sign-off's count; 0 markers | signoff `frozen`; ECO stages |
+| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns | signoff `size`, `goals`; column choice in run 1 |
+| clock | 909 ps | setup +10.6 ps at SS, +127.2 at TT, +168.8 at FF; shift mode +375.2 ps (SRAM paths are estimates) | signoff `slack`; ECO timing stage |
+| hold | no violation | +6.2 ps at FF, +13.7 at TT, +12.6 at SS | signoff `slack`; ECO timing stage |
+| port registers | within 45.5 ps of the mean clock arrival | 15.5 ps at SS; clock pin slew 43.9 ps at TT (limit 60) | signoff `clocks` |
+| clock groups | worst group within 15 ps of the mean | 18.5 ps in release 1.0 (open, see Status); the groups that took a new flop: the status hold gate's (53 to 56 flops) from 1.9 to 2.7 ps of spread, ungated cfg_clk (10 to 16) from 0.6 to 2.1 ps, ungated clk (504 to 505) from 52.9 to 52.8 ps | `make eco-report` (`runs/run13_clock.txt`) |
 | slew, capacitance, port buffers | Liberty's limits; a buffer at each port | all pass | signoff `electrical` |
-| outline | 46% start, 1.6:1, long edge south | frozen: die 203.958 x 128.25 um (26,157.6 um2), core 201.798 x 126.09 um; 45.9% at the floorplan, 49.5% final without fill | floorplan stage; signoff `placement`, `goals` |
-| SLVT share | at most 32% of the final netlist | 19.93% of 67,447 cells | `scripts/vt_share.py` |
-| routing | no marker, open or short; signals on M1 to M7 | none; 408,164 um of signal wire, none above M7 | signoff `routing` |
-| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops; shift simulation passes on the final netlist | `scripts/check_scan.sh` |
+| outline | 46% start, 1.6:1, long edge south | frozen: die 203.958 x 128.25 um (26,157.6 um2), core 201.798 x 126.09 um; 49.5% final without fill | signoff `frozen`, `placement`, `goals` |
+| SLVT share | at most 32% of the final netlist | 19.93% of 67,581 cells | `scripts/vt_share.py` |
+| routing | no marker, open or short; signals on M1 to M7 | none; 409,695 um of signal wire, none above M7 | signoff `routing` |
+| scan | every flop on a chain of at most about 600 | 16 chains of up to 463 flops, 6,984 flops; shift simulation passes on the final netlist | `scripts/check_scan.sh` |
 | power | reported | 104.9 mW at TT on the workload, 69.0 mW of it in the banks | signoff `power` |
 | IR drop | within 2% per rail | VDD 1.71%, VSS 1.65% | signoff `ir` |
-| LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes) | signoff `lvs`, `drc` |
-| crossings | every crossing with a listed scheme | 59 crossings under four listed schemes, none unlisted | signoff `crossings` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 11 and each checked against it: Liberty arcs within 1.0 ps of the block's own paths at SS, TT and FF, 1,189 LEF pins none moved, netlist equal to the sign-off netlist | `make views` |
-| sign-off | SIGNOFF PASS | run 11: SIGNOFF PASS, 28 checks pass; frozen, antenna, rebuilt, levels, faults have nothing to judge, and record wrote `runs/signoff.csv` | `make signoff`, run 11 |
+| LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | signoff `lvs`, `drc` |
+| crossings | every crossing with a listed scheme | 62 crossings under five listed entries (the count clear's three under its own), none unlisted | signoff `crossings` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 13's release 1.1 and each checked against it: late and early Liberty arcs within 1.0 ps of the block's own paths at SS, TT and FF on the tables' loads (up to 1.03 ps between them, where 1.5 is allowed), 1,189 LEF pins none moved, netlist equal to the sign-off netlist (67,591 cells), 16 scan chains of 6,984 flops; release 1.0's views compared in the integration notes | `make views` |
+| sign-off | SIGNOFF PASS | run 13: SIGNOFF PASS, 29 checks pass; antenna, rebuilt, levels, faults have nothing to judge, and record wrote `runs/signoff.csv` | `make signoff`, run 13 |
 
 ## Release 1.1
 
@@ -76,92 +79,89 @@ reset. The change is made as a functional ECO on release 1.0's final routed data
 - **ECO stages** (`flow/eco.mk`, rules at the head of each script): the patched copy's synthesis
   with the release settings; the patch from the two syntheses (`scripts/eco_patch.py`); the patch
   stage on release 1.0's final database (`flow/eco_patch.tcl`); routing of the touched nets in
-  scratch sessions that hold every other wire (`flow/eco_route.tcl`); then the release's own ECO
-  stage (`flow/eco.tcl`), fill and final stages. `doc/eco.rst` describes them.
+  scratch sessions that hold every other wire, with a check of each batch in a session where every
+  net is regular (`flow/eco_route.tcl`); then the release's own ECO stage (`flow/eco.tcl`), fill and
+  final stages. `doc/eco.rst` describes them.
 - **Sign-off.** `signoff/tmu.toml` includes `signoff/tmu.frozen.toml`, whose [frozen] table starts
   from release 1.0's final database of the same build folder and keeps ports, pins, pin order,
   outline, placement and clock tree. Its exceptions are the ten added flops and the 152 gates that
   the patch swept; `make eco-frozen` writes it from the patch stage's reports, and `make signoff`
   fails if the committed table differs.
 
-Run 12 (`runs/run12_release_1_1.rst`) rebuilt release 1.0 and made release 1.1 from it in one
-build folder, at 8 threads:
+Run 13's ECO, at 8 threads on this machine (`runs/run13_release_1_1.rst`):
 
-| step | result |
-|---|---|
-| patch | 15,552 points of the two syntheses compared, 3,320 differ in structure, 58 registers differ on the patterns (the 48 count bits and 10 new flops); 274 gates in the patch |
-| patch stage | 274 gates and 10 flops added, 152 dead gates swept, patch sized against release 1.0's extracted wires (setup +11.0, hold +2.6 to +6.1 ps), legalized with every other cell locked, largest move 8.6 um; 9.5 minutes |
-| routing (first sign-off) | 432 nets routed in scratch sessions, 0 router markers, no held wire changed, 13 minutes |
-| timing | 12 Vt swaps, no cell added, no net routed again: setup +9.6 to +12.1 ps at SS, hold +6.0 ps at FF, TT +126.2 / +14.7 ps |
-| first sign-off | 26 passed; `frozen` passed (286 cells added, 152 removed, 12 resized, 0 moved, 584 nets routed again), `equiv` and `rtl` proved every register, `crossings` found the new crossing under its qualified entry; failed `lvs` (10 shorts through the new flops' M2), `drc` (3 corner-to-corner markers on M2 and M3 near the patch) and `routing` (54 router markers near the patch) |
+| step | result | time |
+|---|---|---|
+| synthesis of the patched copy | 60,273 cells (release 1.0: 60,067) | 3 min |
+| patch | 15,552 points compared, 3,320 differ in structure, 58 registers differ on the patterns (the 48 count bits and 10 new flops); 274 gates | under 1 min |
+| patch stage | 274 gates and 10 flops added, 152 dead gates swept, 2 buffers from the patch's repair (setup +10.1 ps, hold +3.0 to +6.1 ps against release 1.0's extracted wires); 366 nets lost their wire over a new cell; 731 nets to route | 10 min |
+| routing | 813 nets routed (731, 1 for pin access, 81 held nets for corner spacing), 0 router markers, 99 check markers found and 0 left, no held wire changed | 45 min |
+| timing | 12 Vt swaps for setup and 2 for hold, no cell added: setup +6.6 to +10.6 ps at SS, hold +5.5 to +6.3 ps at FF | 4 min |
+| fill and final | database, DEF, netlist, GDS | 2 min |
+| sign-off | project's checks and `signoff run`: SIGNOFF PASS, 29 passed | 27 min |
 
-The router holds kept wires fixed and never checks them against a new cell or for corner spacing,
-so the patch stage now routes again every net with a wire on M1 or M2 over a new cell (717 nets
-to route, 1.05% of the nets), and the routing stage checks each batch again in a session in which
-every net is regular and routes the nets with a marker again. That check converged slowly and
-the stage stopped with 28 markers left (see Status). The clock groups of the new
-flops and the clock tree's levels are written by `make eco-report`; run 12's report of the first
-sign-off's database is in `runs/run12_clock.txt`.
+The routing took three attempts. The first sign-off (run 12, 01d16a8) failed LVS, DRC and routing
+near the patch: kept wires crossed the new flops' M2, and the router cannot see corner spacing to a
+held (special) wire. The second (run 12's repeat) routed again every wire over a new cell and
+checked each batch in a session where every net is regular, sending both nets of each marker to a
+batch of their own, at most twice; it stopped on 28 markers. The third (ffa7bf2) sends a net up to
+six times, and each round met fewer held corners: 21, 9, 5, 0 in the first batch's rounds and 34,
+13, 7, 4, 4, 2, 0 in the second's. Keeping the held nets near a batch as regular wires, and routing
+blockages over the gaps, were tried on run 12's database and rejected (`doc/eco.rst`).
 
 ## Release 1.0
 
 Release 1.0 is commit f1264f9, signed off by run 11 (`runs/run11_release.rst`, every check in
 `runs/run11_checks.rst`): `SIGNOFF PASS tmu: 28 passed`, setup +10.1 ps at SS and hold +6.1 ps at
-FF. Its sources are this repository's `rtl/`, `model/`, `tb/`, `constraints/` and `flow/`, which
-release 1.1 leaves unchanged, and its sign-off configuration is `signoff/tmu_1_0.toml`:
+FF, 59 crossings, 408,164 um of signal wire, 57,172 cells without buffers and ties. Its sources are
+this repository's `rtl/`, `model/`, `tb/`, `constraints/` and `flow/`, which release 1.1 leaves
+unchanged, and its sign-off configuration is `signoff/tmu_1_0.toml`:
 
     make final THREADS=8          # release 1.0's database, built from rtl/
     make signoff-1.0 THREADS=8    # and judged on its own
     make views-1.0 THREADS=8      # its hand-off views, in build/views-1.0
 
-Run 12 rebuilt release 1.0 on another machine than run 11's. Every database through detailed
-placement was byte for byte run 11's, but the clock tree stage's was not, and the rebuilt database
-differs in a few cells: 250 hold buffers at global route against 252, and 13 and 31 Vt swaps in the
-ECO stage against 6 and 25, with setup +13.2 ps and hold +6.1 ps. The cause was not found. Release
-1.1 is judged against the release 1.0 database of its own build folder.
+Run 13 rebuilt it on this machine from a clean clone: the final DEF, the netlist and the clock tree
+stage's database are byte for byte run 11's, and the rebuild took 77 minutes at 8 threads (42 of
+them in detailed routing). Run 12, on another machine, had differed from the clock tree stage on
+(250 hold buffers at global route against 252); that did not come back in run 13.
 
 ## Status
 
 Closed:
+- Release 1.1, signed off by run 13: function (RTL and bench patches, specification, interface,
+  design review row C1), the ECO from release 1.0's database rebuilt from a clean clone, `frozen`
+  and every other check of the sign-off command, the project's own checks, `runs/signoff.csv`
+  renewed from run 13, the hand-off views of both releases and their comparison in the integration
+  notes.
 - Release 1.0 as signed off in run 11 (commit f1264f9), with its views, records and integration
   notes; it rebuilds from this repository with `make final` and is judged on its own by `make
   signoff-1.0`.
-- Release 1.1's function: the RTL patch, the model and bench patch, and the documents (register
-  table, the clear's path and scheme, its latency of 12 `clk` plus 11 `cfg_clk` cycles, 66 ns,
-  reset cases, design review row C1). Coverage 100% of lines and branches, mutants 30 of 30 and
-  20 of 20, gate-level simulation of every run on the ECO netlist, four-state check, all in run
-  12's first sign-off.
-- The ECO flow from a clean checkout: patched copy, synthesis, patch computation, patch stage,
-  scratch-session routing, the release's timing stage, fill and final; `signoff/tmu.toml` with a
-  generated [frozen] table. In run 12's first sign-off `frozen`, `equiv`, `rtl`, `crossings`,
-  `placement`, `electrical`, `slack`, `clocks`, `power` and `ir` passed, as did the scan
-  shift check (16 chains, 6,984 flops), the SLVT share (19.93%) and the floorplan check.
+- Two changes to the ECO flow after run 13, both tried before landing. The routing stage's first
+  attempt of a batch now also releases a net routed in an earlier batch, not only a held net
+  (a14f45d): on run 12's patched database the stage had stopped on such a short, and with the
+  change it routed that database clean (837 nets, 1.23%; 149 check markers found and 0 left; 56
+  minutes at 6 threads). The stop at 2% of the nets routed again is checked after the routing
+  stage (a9ad6f7), since the timing stage's own stop counts only its own nets. Run 14, a clone at
+  a9ad6f7 with a copy of run 13's build folder, reran the ECO from the routing stage on: the
+  routing stage's figures were run 13's, the final DEF and netlist byte for byte run 13's, and
+  `make signoff` gave `SIGNOFF PASS tmu: 30 passed`, its record check comparing run 13's figures
+  in `runs/signoff.csv` and passing.
 
 Open:
-- **Release 1.1 sign-off.** Routing, DRC and LVS failed on wiring near the patch in run 12's first
-  sign-off (10 shorts through the new flops, 3 corner-to-corner DRC markers, 54 router markers).
-  The fixes (wires over new cells routed again, a second check of each batch in a session where
-  every net is regular) are in commits 396beaa, 2dfd10f and 6971aca. In the repeat each batch
-  routed with 0 router markers, but the check kept finding corner-spacing markers against held
-  wires: 32, then 16, 12, 4 and 1 as the nets were routed again, and 32, 16 and 6 in the second
-  batch. The stage stopped with 28 markers left after 801 nets (1.18%) and 40 minutes, so the
-  repeat was not judged. The router cannot see corner spacing to a held (special) wire, and each
-  new route meets another one. The next attempt should route the held nets near each batch as
-  regular nets with it, so that the router's own checker judges them. Release 1.0 stays the
-  signed-off block until release 1.1 passes.
-- Release 1.1's hand-off views and the integration notes' comparison with release 1.0 wait for
-  the sign-off.
-- Release 1.0 does not rebuild byte for byte on this session's machine from the clock tree stage
-  on (see Release 1.0), and the cause was not found.
+- The routing stage's convergence rests on rounds meeting fewer held corners each time, with a cap
+  of six sends a net; it is not proved to converge on another patch.
 - The bench cannot tell a clear that drops the event of its own cycle from one that acts a cycle
   later, since both look the same at the pins. A hand-made mutant of that kind survives; the
   sign-off draw did not pick it.
+- A register write at the edge where port_reset is high but logic_reset is not can set a clear
+  without an acknowledge, as it can for MODE (documented in the specification).
 - Carried from release 1.0 and left for a later job on a new base: 3,442 hold cells after the tree
-  and 250 at global route against the 880 that design review R10 budgets; the worst clock group at
+  and 252 at global route against the 880 that design review R10 budgets; the worst clock group at
   18.5 ps against 15 ps; a grid dense only where the current is drawn; spare cells for metal-only
-  changes. Liberty views: release 1.0's hold only the late clock-to-output (early views are written
-  by `make views` since 6ccd231), and the reset pins keep setup arcs from their 450 ps maximum
-  delay. The banks have typical views only, so figures that rest on them are estimates.
+  changes. The reset pins' Liberty views keep setup arcs from their 450 ps maximum delay. The banks
+  have typical views only, so figures that rest on them are estimates. `doc/eco.rst` lists the
+  ECO scripts' repeated code (the clock group lookup and the corner loading).
 
 ## Building and testing
 
@@ -176,10 +176,10 @@ the block off. `build/` holds every result and may be a link to a cache folder.
 | `make place`, `make final` | release 1.0's stages through detailed placement, and on to its final database, netlist and GDS |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the patch, the ECO stages, fill and final database |
 | `make signoff` | everything from a clean checkout to release 1.1's GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views` | release 1.1's hand-off views in `build/views`, each checked against its final database |
+| `make views`, `make views-1.0` | release 1.1's hand-off views in `build/views`, and release 1.0's in `build/views-1.0`, each checked against its final database |
 | `make eco-report` | slack at SS, TT and FF, the spread of each clock group that took a new flop, and the clock tree's levels, on release 1.0's and release 1.1's final databases |
 | `make eco-frozen` | `signoff/tmu.frozen.toml` from the patch stage's reports |
-| `make pictures` | release 1.0's layout picture and congestion map |
+| `make pictures`, `make eco-picture` | release 1.0's layout picture and congestion map; release 1.1's layout with the patch's cells marked |
 | `make pin-order` | `doc/pin_order.rst` from the pins stage's database |
 
 Every stage reruns only when the content of its inputs changes. The routing stages' stamps hold
