@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: all eco-source eco-synth views-1.0 signoff-1.0 synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
+.PHONY: all eco-source eco-synth clear-mutants views-1.0 signoff-1.0 synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -140,6 +140,12 @@ pin-order: $(FLOW)/3_pins.odb
 # Release 1.1's function: its RTL, model and bench are the patched copy.
 ci-function: $(ECO)/design.json
 	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	scripts/check_clear_mutants.sh $(ECO)/src $(BUILD)/clear-mutants
+
+# Hand-made mutants of the count clear (tests/cases/clear_mutants), each of which the bench must catch; five
+# Verilator builds side by side, one core each.
+clear-mutants: $(ECO)/design.json
+	scripts/check_clear_mutants.sh $(ECO)/src $(BUILD)/clear-mutants
 
 xprop: $(ECO)/design.json
 	scripts/check_xprop.sh $(ECO)/src/rtl

@@ -191,5 +191,5 @@ row and completion exactly once) are active in all bench runs.
      - bench run registers (reads from the cycle after the acknowledge at every phase of
        the copy loop, each count cleared while the others count, clears against an event
        in every cycle and during traffic, back-to-back clears, clears around core resets,
-       configuration resets against a clear in flight) and bench run errors (clears at
-       0xFFFF)
+       configuration resets against a clear in flight, every event accounted for across a
+       clear) and bench run errors (clears at 0xFFFF)

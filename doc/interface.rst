@@ -515,7 +515,8 @@ Requests that meet
    * - write to a count while it counts
      - the count restarts from the event of the clear's cycle, so a clear and an event in
        one cycle leave 1. Events between the acknowledge and the clear may be cleared with
-       it
+       it; of these, only the event of the cycle before the clear is missing from both the
+       last old count that reads show and the count after the clear
    * - read of a count just after a write to it
      - returns the count from before the clear. The cleared count is seen only after the
        delay given in the specification, section Registers

@@ -484,8 +484,12 @@ the same ``clk`` cycle leave the count at 1, so no event is lost, and a clear at
 gives 0, or 1 with an event. Writes to two counts in one round clear both in the same
 cycle. A write to a count whose clear has not left the register port yet merges with it.
 
-The hold register loaded at the capture that takes the clear still holds the old count.
-The cleared count is captured one round later and reaches the shadow with that round's
+The hold register loaded at the capture that takes the clear still holds the old count: the
+events up to the ``clk`` cycle before the capture. The count takes the event of the capture's
+own cycle after that copy, and the clear removes it in the next cycle. So the last old count
+that a read can show and the count after the clear together miss exactly one event, the one
+of the capture's cycle, where there was one; every event from the clear's own cycle on is in
+the new count. The cleared count is captured one round later and reaches the shadow with that round's
 acknowledge. In the worst case the write's acknowledge comes one ``cfg_clk`` cycle after a
 copy edge, and the clear waits for the end of that round (4 ``clk`` plus 3 ``cfg_clk``
 cycles, the round less the cycle already gone). The round that carries the clear and the
@@ -501,7 +505,14 @@ still returns a count captured before the clear.
 The bench's registers run reads each cleared count back to back from the cycle after the
 acknowledge, over 45 clears at every phase of the copy loop. In RTL simulation, where no
 synchronizer samples late, the last read with the old count started 37.5 ns after the
-acknowledge and the slowest first read with the cleared count 47.5 ns after it.
+acknowledge and the slowest first read with the cleared count 47.5 ns after it. The same run
+accounts for every event across a clear in 18 trials, six a count, with events in
+consecutive cycles: it reads the count back to back from the acknowledge until it falls,
+takes the last old count, and checks that the count after the clear holds every later event
+but the one of the capture's cycle. Where the events around the capture did not come in
+consecutive cycles, the capture's cycle is known only within two, and the trial allows
+either count. In RTL simulation 15 of the 18 trials were conclusive (ERR_OP 6, ERR_TAG 5,
+ERR_REPEAT 4).
 
 A core reset clears the counts and clear_taken and holds the acknowledge low, so the copy
 loop stops with its request unanswered. A clear written during a core reset, or still in

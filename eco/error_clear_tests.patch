@@ -22,7 +22,7 @@ index a1dddf1..5e12df1 100644
  
      // Fixed part of a read; STATUS and the counts come from the core and are checked by the bench.
 diff --git a/tb/tmu_tb.sv b/tb/tmu_tb.sv
-index 7604267..f580a22 100644
+index 7604267..22dbff8 100644
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
 @@ -9,6 +9,11 @@ module tmu_tb;
@@ -63,7 +63,7 @@ index 7604267..f580a22 100644
    } sample_t;
  
    // BENCH STATE
-@@ -355,6 +366,21 @@ module tmu_tb;
+@@ -355,6 +366,26 @@ module tmu_tb;
    sample_t err_tag_history [$];
    sample_t err_repeat_history [$];
  
@@ -81,11 +81,16 @@ index 7604267..f580a22 100644
 +  realtime latest_old_ns = 0.0;
 +  realtime slowest_clear_ns = 0.0;
 +  int latency_trials = 0;
++  bit event_logging [3] = '{1'b0, 1'b0, 1'b0};  // log the edge of each event of a count
++  // A fixed array with a count: Verilator 5.046 kept only the last push to a queue held in an array here.
++  localparam int EVENT_LOG_SIZE = 1024;
++  int event_edges [3][EVENT_LOG_SIZE];           // edges at which the model counted, one entry an event
++  int event_count [3] = '{0, 0, 0};
 +
    // FAILURE
    function automatic void fail(string reason);
      $display("BENCH FAIL %s (test %s, core edge %0d, time %0t)", reason, test_name, edge_count, $realtime);
-@@ -384,12 +410,14 @@ module tmu_tb;
+@@ -384,12 +415,14 @@ module tmu_tb;
    endfunction
  
    // HISTORIES FOR REGISTER READS
@@ -102,7 +107,7 @@ index 7604267..f580a22 100644
      history.push_back(entry);
      while (history.size() > 2 && history[1].at < $realtime - 2.0 * SHADOW_AGE_NS)
        void'(history.pop_front());
-@@ -399,6 +427,7 @@ module tmu_tb;
+@@ -399,6 +432,7 @@ module tmu_tb;
      sample_t entry;
      entry.at = $realtime;
      entry.value = value;
@@ -110,7 +115,7 @@ index 7604267..f580a22 100644
      history.push_back(entry);
    endfunction
  
-@@ -412,7 +441,7 @@ module tmu_tb;
+@@ -412,7 +446,7 @@ module tmu_tb;
          break;
        if (i + 1 < history.size() && history[i+1].at <= oldest)
          continue;
@@ -119,7 +124,7 @@ index 7604267..f580a22 100644
          return 1'b1;
      end
      return 1'b0;
-@@ -428,11 +457,57 @@ module tmu_tb;
+@@ -428,11 +462,66 @@ module tmu_tb;
      return value;
    endfunction
  
@@ -155,6 +160,15 @@ index 7604267..f580a22 100644
 +    value = model.register_read(COUNT_ADDRESS[index]);
 +    step = value - count_last[index];
 +    count_last[index] = value;
++    if (event_logging[index] && step <= 2)
++      for (int i = 0; i < int'(step); i++) begin
++        if (event_count[index] == EVENT_LOG_SIZE)
++          fail($sformatf("more than %0d events of %s logged", EVENT_LOG_SIZE, COUNT_NAME[index]));
++        else begin
++          event_edges[index][event_count[index]] = edge_count;
++          event_count[index]++;
++        end
++      end
 +    count_ceiling[index] = saturate(count_ceiling[index] + step);
 +    if (clear_open[index]) begin
 +      if (core_reset_model && clear_deadline[index] < $realtime + period_ns / 2.0 + CLEAR_RESET_NS)
@@ -181,7 +195,7 @@ index 7604267..f580a22 100644
    endfunction
  
    // CLOCKS
-@@ -511,6 +586,13 @@ module tmu_tb;
+@@ -511,6 +600,13 @@ module tmu_tb;
      ld_offering = 1'b0;
      current_op = null;
      model.reset_core();
@@ -195,7 +209,7 @@ index 7604267..f580a22 100644
      core_flushes++;
      reset_windows++;
    endfunction
-@@ -854,6 +936,13 @@ module tmu_tb;
+@@ -854,6 +950,13 @@ module tmu_tb;
      reg_ack_hold = 1'b0;
      mode_zero_pending = 1'b0;
      model.reset_cfg();
@@ -209,7 +223,7 @@ index 7604267..f580a22 100644
      // The shadow is cleared, so reads may return zero until the next copy from the core.
      history_force(status_history, '0);
      history_force(err_op_history, '0);
-@@ -868,7 +957,9 @@ module tmu_tb;
+@@ -868,7 +971,9 @@ module tmu_tb;
      if (request.write) begin
        if (data !== '0)
          fail($sformatf("reg_rdata %0h on a write acknowledge", data));
@@ -220,7 +234,7 @@ index 7604267..f580a22 100644
        if (request.addr == ADDR_MODE)
          mode_zero_pending = 1'b0;
        return;
-@@ -890,15 +981,15 @@ module tmu_tb;
+@@ -890,15 +995,15 @@ module tmu_tb;
        end
        ADDR_ERR_OP: begin
          if (data[31:16] != 0 || !history_allows(err_op_history, data, 32'hFFFF))
@@ -239,7 +253,7 @@ index 7604267..f580a22 100644
        end
        default: begin
          if (data !== model.register_read(request.addr))
-@@ -940,6 +1031,7 @@ module tmu_tb;
+@@ -940,6 +1045,7 @@ module tmu_tb;
          if (cfg_low_edges == 0)
            check_register(reg_active, reg_rdata);
          reg_active.rdata = reg_rdata;
@@ -247,7 +261,7 @@ index 7604267..f580a22 100644
          reg_active.done = 1'b1;
          reg_active = null;
        end
-@@ -965,6 +1057,9 @@ module tmu_tb;
+@@ -965,6 +1071,9 @@ module tmu_tb;
          reg_write = reg_active.write;
          reg_addr = reg_active.addr;
          reg_wdata = reg_active.write ? reg_active.wdata : random32();
@@ -257,7 +271,7 @@ index 7604267..f580a22 100644
          if (reg_active.write && reg_active.addr == ADDR_MODE && !reg_active.wdata[0]) begin
            if (model.mode_enable && !mode_zero_pending)
              mode_zero_since = edge_count;
-@@ -1115,6 +1210,11 @@ module tmu_tb;
+@@ -1115,6 +1224,11 @@ module tmu_tb;
  
    // Operations queued inside the reset are presented from the first cycle after it.
    function automatic void after_reset();
@@ -269,7 +283,7 @@ index 7604267..f580a22 100644
      zero(4'd8);
      load(4'd4);
      dot(4'd8, 3'd4, 3'd4, 1'b1, 1'b0);
-@@ -1280,10 +1380,136 @@ module tmu_tb;
+@@ -1280,10 +1394,208 @@ module tmu_tb;
      push_op(op);
    endfunction
  
@@ -372,6 +386,78 @@ index 7604267..f580a22 100644
 +        read_expect(COUNT_ADDRESS[other], old[other]);
 +  endtask
 +
++  // EVERY EVENT ACCOUNTED FOR ACROSS A CLEAR
++  // The hold register's copy at the capture that takes a clear holds the events up to the cycle before
++  // that capture. The count takes the event of the capture's own cycle, and the clear in the next cycle
++  // removes it and keeps that next cycle's event. So the last count that reads show before the clear and
++  // the count after it miss exactly one event (see Count clears in the specification). The bench logs
++  // the edge of each event as the model counts it, which is a fixed number of cycles ahead of the core,
++  // and reads the count back to back from the acknowledge until the count falls. A read takes two
++  // cfg_clk cycles and a round of the copy loop at least two of each clock, so the reads see every
++  // copy, the last old one too; a copy missed would fail the trial, not pass it. If the old count ends
++  // at event j, the capture came after event j-1 and no later than event j. When events j-1, j and j+1
++  // came in consecutive cycles, the capture was at event j, and the count after the clear must be the
++  // events from j+1 on: a clear that dropped the event of its own cycle, or acted a cycle late, would
++  // leave one fewer. Otherwise the count may also hold event j, and the trial is not conclusive.
++  int accounting_trials = 0;
++  int accounting_conclusive [3] = '{0, 0, 0};
++
++  task automatic clear_accounting(int index, int loads, int lead);
++    logic [31:0] first;
++    logic [31:0] previous;
++    logic [31:0] data;
++    logic [31:0] remaining;
++    realtime ack_at;
++    bit fell;
++    int total;
++    int counted;
++    make_exact();
++    first = count_model(index);
++    event_count[index] = 0;
++    event_logging[index] = 1'b1;
++    if (index == 0)
++      count_events(0, 16 * loads);
++    else
++      for (int i = 0; i < loads; i++)
++        count_events(index, index == 1 ? ROWS : ROWS - 1);
++    wait_cycles(lead);
++    clear_write(index, ack_at);
++    previous = first;
++    fell = 1'b0;
++    while (!fell) begin
++      reg_read(COUNT_ADDRESS[index], data);
++      if (data < previous)
++        fell = 1'b1;
++      else
++        previous = data;
++      if (!fell && $realtime - ack_at > 2.0 * CLEAR_SEEN_NS) begin
++        fail($sformatf("%s never fell after its clear (last read %0d)", COUNT_NAME[index], data));
++        return;
++      end
++    end
++    wait_idle();
++    settle();
++    event_logging[index] = 1'b0;
++    reg_read(COUNT_ADDRESS[index], remaining);
++    total = event_count[index];
++    counted = previous - first;
++    accounting_trials++;
++    if (counted < 1 || counted >= total - 1) begin
++      fail($sformatf("%s clear accounting: the old count %0d holds %0d of %0d events, so the clear did not fall among them",
++                     COUNT_NAME[index], previous, counted, total));
++      return;
++    end
++    if (event_edges[index][counted] - event_edges[index][counted - 1] == 1 &&
++        event_edges[index][counted + 1] - event_edges[index][counted] == 1) begin
++      accounting_conclusive[index]++;
++      if (remaining != total - counted - 1)
++        fail($sformatf("%s read %0d after its clear, expected %0d: %0d events, %0d of them in the last old count, one at the capture",
++                       COUNT_NAME[index], remaining, total - counted - 1, total, counted));
++    end else if (remaining != total - counted - 1 && remaining != total - counted)
++      fail($sformatf("%s read %0d after its clear, expected %0d or %0d: %0d events, %0d of them in the last old count",
++                     COUNT_NAME[index], remaining, total - counted - 1, total - counted, total, counted));
++  endtask
++
 +  // A quiet clear makes a count that traffic left within a range exact again.
 +  task automatic make_exact();
 +    realtime ack_at;
@@ -406,7 +492,7 @@ index 7604267..f580a22 100644
      int loads;
      steady_knobs();
      load_all();
-@@ -1418,6 +1644,20 @@ module tmu_tb;
+@@ -1418,6 +1730,20 @@ module tmu_tb;
      read_expect(ADDR_ERR_TAG, COUNT_LIMIT);
      read_expect(ADDR_ERR_OP, COUNT_LIMIT);
      read_expect(ADDR_ERR_REPEAT, model.err_repeat);
@@ -427,7 +513,7 @@ index 7604267..f580a22 100644
    endtask
  
    task automatic test_stalls();
-@@ -1647,7 +1887,7 @@ module tmu_tb;
+@@ -1647,7 +1973,7 @@ module tmu_tb;
        read_expect(8'(addr), 0);
      end
  
@@ -436,7 +522,7 @@ index 7604267..f580a22 100644
      reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
      reg_write_word(ADDR_ERR_OP, 32'h1234);
      reg_write_word(ADDR_ERR_TAG, 32'hFFFF);
-@@ -1713,6 +1953,8 @@ module tmu_tb;
+@@ -1713,6 +2039,8 @@ module tmu_tb;
      cmp_hold = 1'b0;
      wait_idle();
  
@@ -445,7 +531,7 @@ index 7604267..f580a22 100644
      // back-to-back requests while DOTs run
      dot(4'd9, 3'd2, 3'd3, 1'b0, 1'b0);
      dot(4'd9, 3'd4, 3'd5, 1'b1, 1'b0);
-@@ -1729,6 +1971,255 @@ module tmu_tb;
+@@ -1729,6 +2057,265 @@ module tmu_tb;
      read_expect(ADDR_STATUS, STATUS_ENABLE);
    endtask
  
@@ -500,6 +586,16 @@ index 7604267..f580a22 100644
 +    clear_write(0, ack_at[0]);
 +    settle();
 +    read_range(0, data);
++
++    // the same for each count, with every event accounted for: the old count read last before the clear
++    // and the count after it miss exactly the event of the capture's cycle
++    for (int trial = 0; trial < 18; trial++)
++      clear_accounting(trial % 3, 10, 40 + 7 * (trial / 3));
++    $display("count clear accounting: %0d trials, conclusive for ERR_OP %0d, ERR_TAG %0d, ERR_REPEAT %0d",
++             accounting_trials, accounting_conclusive[0], accounting_conclusive[1], accounting_conclusive[2]);
++    for (int other = 0; other < 3; other++)
++      if (accounting_conclusive[other] == 0)
++        fail($sformatf("no conclusive clear accounting trial for %s", COUNT_NAME[other]));
 +
 +    // a clear while all three count, at every phase of the copy loop
 +    for (int trial = 0; trial < 9; trial++) begin
