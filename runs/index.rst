@@ -153,6 +153,15 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 0
      - 9,035
+   * - 15
+     - run 14's build folder copied, sign-off only with 3fac1ae (bench change alone)
+     - release 1.1 with the clear accounting trials: SIGNOFF PASS, layout run 14's
+     - +10.6
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 9,035
 
 Records:
 
@@ -169,3 +178,4 @@ Records:
 - `run11_release.rst`: the release run of release 1.0, with the ECO stage; every check in `run11_checks.rst`, the worst paths in `run11_paths.txt`, the congestion map and the layout in `run11_congestion.png` and `run11_final.png`.
 - `run12_release_1_1.rst`: release 1.0 rebuilt, and release 1.1 made from it by the ECO stages; the first sign-off of release 1.1 and the routing fixes that followed it.
 - `run13_release_1_1.rst`: the release run of release 1.1 from a clean clone: release 1.0 rebuilt, the ECO, SIGNOFF PASS and the views; the clock groups in `run13_clock.txt`, the layout in `run13_final.png`; run 14's repeat of its ECO with the later routing stage.
+- `run15_bench.rst`: release 1.1 signed off again after the bench's clear accounting trials, and the count clear's hand-made mutants against the previous and the new bench.

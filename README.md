@@ -16,6 +16,8 @@ gave `SIGNOFF PASS tmu: 29 passed`, with `frozen` judged and passing, setup +10.
 functional ECO on release 1.0's routed database: 286 cells added, 152 removed, 0 moved, 813 nets
 routed again (1.19%). Release 1.0 (commit f1264f9, run 11) stays signed off as it was; run 13
 rebuilt it from this repository before the ECO, with run 11's final DEF and netlist byte for byte.
+Run 15 signed release 1.1 off again at commit 3fac1ae, whose only change to its sources is the
+bench's clear accounting trials, on the same layout: `SIGNOFF PASS tmu: 29 passed`.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
@@ -30,20 +32,22 @@ THREADS=8`, then `make signoff THREADS=8 SIGNOFF_ARGS=--record`, then `make view
 eco-report THREADS=8`. The clone was at aa1e7f8 for release 1.0's stages and the patch, and at
 ffa7bf2, which changed only the routing stage, from the routing stage on. Later commits change
 the routing stage's release of nets after a first attempt and add the check of its 2% stop, which
-run 14 repeated with the same final layout (see Status), and otherwise documents, records and the
+run 14 repeated with the same final layout (see Status); the bench's clear accounting trials and
+the count clear's hand-made mutants (3fac1ae), with which run 15 signed the same layout off again
+and whose figures are in the count clear and mutants rows; and otherwise documents, records and the
 `eco-picture` target. Timing is at SS (0.63 V, 100 C) with 5% OCV,
 the locked uncertainty, scan flops and clock gates in; anything that rests on the SRAMs'
 typical-only views is an estimate.
 
-| target | specification | measured (run 13) | source |
+| target | specification | measured (run 13; run 15 where named) | source |
 |---|---|---|---|
 | tile multiply (16x16x64) | at most 272 cycles | 272 cycles | bench run workload; signoff `goals` |
 | four sign pairs against the model | bit exact | all pass | bench run directed |
 | store latency | at most 5 cycles | 3 (register tile), 5 (accumulator) | bench assertion, every STORE |
 | dependent operations | no bubble | asserted on every back-to-back pair, pass | all nine bench runs |
-| count clear (release 1.1) | a write to an error count clears it, and only it | each count alone, with a same-cycle event, at saturation, in traffic and mid-round, back to back, in and after a core reset, with a configuration reset in flight: pass | bench runs registers and errors |
+| count clear (release 1.1) | a write to an error count clears it, and only it | each count alone, with a same-cycle event, at saturation, in traffic and mid-round, back to back, in and after a core reset, with a configuration reset in flight: pass; every event accounted for across a clear in 18 trials (15 conclusive in RTL simulation): pass in run 15 | bench runs registers and errors |
 | coverage | 90% lines and branches | 100% (476 of 476) and 100% (189 of 189) | signoff `coverage`; also in CI |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`; also in CI |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (runs 13 and 15); the 4 hand-made mutants of the count clear caught by run 15's bench, all 4 survived the earlier one | signoff `mutants`; `make clear-mutants`; both also in CI |
 | gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | signoff `gatesim` |
 | equivalence | final = synthesized = RTL | proved for every output, register (6,984), clock, reset and bank input, with scan_en at 0 (the scan outputs are left to the scan shift check); 7,017 RTL registers against the RTL | signoff `equiv`, `rtl` |
 | ECO | no cell or wire of release 1.0 moves unless the change needs it; at most 2% of nets routed again; no marker | ports, pins, pin order, outline, placement and clock tree kept; 286 cells added, 152 removed, 4 resized, 0 moved; 813 nets routed again by the routing stage (1.19%), 943 nets whose wiring differs in sign-off's count; 0 markers | signoff `frozen`; ECO stages |
@@ -62,7 +66,7 @@ typical-only views is an estimate.
 | LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | signoff `lvs`, `drc` |
 | crossings | every crossing with a listed scheme | 62 crossings under five listed entries (the count clear's three under its own), none unlisted | signoff `crossings` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 13's release 1.1 and each checked against it: late and early Liberty arcs within 1.0 ps of the block's own paths at SS, TT and FF on the tables' loads (up to 1.03 ps between them, where 1.5 is allowed), 1,189 LEF pins none moved, netlist equal to the sign-off netlist (67,591 cells), 16 scan chains of 6,984 flops; release 1.0's views compared in the integration notes | `make views` |
-| sign-off | SIGNOFF PASS | run 13: SIGNOFF PASS, 29 checks pass; antenna, rebuilt, levels, faults have nothing to judge, and record wrote `runs/signoff.csv` | `make signoff`, run 13 |
+| sign-off | SIGNOFF PASS | run 13: SIGNOFF PASS, 29 checks pass; antenna, rebuilt, levels, faults have nothing to judge, and record wrote `runs/signoff.csv`; run 15, with the later bench on the same layout: SIGNOFF PASS, 29 checks pass, the record's figures unchanged | `make signoff`, runs 13 and 15 |
 
 ## Release 1.1
 
@@ -147,13 +151,20 @@ Closed:
   routing stage's figures were run 13's, the final DEF and netlist byte for byte run 13's, and
   `make signoff` gave `SIGNOFF PASS tmu: 30 passed`, its record check comparing run 13's figures
   in `runs/signoff.csv` and passing.
+- The bench accounts for every event across a count clear (3fac1ae): in 18 trials of its registers
+  run it reads the count back to back from the acknowledge, takes the last old count, and checks
+  that the count after the clear misses exactly the event of the capture's cycle, as the
+  specification now states. Four hand-made mutants of the clear (a clear that drops its own
+  cycle's event, for each count, and one that acts a cycle late) survived the earlier bench and
+  are caught by this one; `make clear-mutants` checks that, in CI too. Run 15
+  (`runs/run15_bench.rst`) signed release 1.1 off again with this bench on run 14's layout.
 
 Open:
 - The routing stage's convergence rests on rounds meeting fewer held corners each time, with a cap
   of six sends a net; it is not proved to converge on another patch.
-- The bench cannot tell a clear that drops the event of its own cycle from one that acts a cycle
-  later, since both look the same at the pins. A hand-made mutant of that kind survives; the
-  sign-off draw did not pick it.
+- The bench's clear accounting trials are exact only where the events around the capture came in
+  consecutive cycles (15 of 18 trials in RTL simulation); the other three accept either of two
+  counts.
 - A register write at the edge where port_reset is high but logic_reset is not can set a clear
   without an acknowledge, as it can for MODE (documented in the specification).
 - Carried from release 1.0 and left for a later job on a new base: 3,442 hold cells after the tree
@@ -172,11 +183,12 @@ the block off. `build/` holds every result and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check of release 1.1's RTL, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1, and release 1.0's flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run signoff/tmu_1_0.toml --early` |
+| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check of release 1.1's RTL, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and the count clear's hand-made mutants, and release 1.0's flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run signoff/tmu_1_0.toml --early` |
 | `make place`, `make final` | release 1.0's stages through detailed placement, and on to its final database, netlist and GDS |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the patch, the ECO stages, fill and final database |
 | `make signoff` | everything from a clean checkout to release 1.1's GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views`, `make views-1.0` | release 1.1's hand-off views in `build/views`, and release 1.0's in `build/views-1.0`, each checked against its final database |
+| `make clear-mutants` | the bench's registers run on release 1.1 with each hand-made mutant of the count clear in `tests/cases/clear_mutants` (each must fail) and with none (must pass), five Verilator builds side by side |
 | `make eco-report` | slack at SS, TT and FF, the spread of each clock group that took a new flop, and the clock tree's levels, on release 1.0's and release 1.1's final databases |
 | `make eco-frozen` | `signoff/tmu.frozen.toml` from the patch stage's reports |
 | `make pictures`, `make eco-picture` | release 1.0's layout picture and congestion map; release 1.1's layout with the patch's cells marked |
