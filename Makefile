@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: all eco-source eco-synth clear-mutants views-1.0 signoff-1.0 synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
+.PHONY: all eco-source eco-synth clear-mutants release-1.0 release-1.1 synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -44,7 +44,7 @@ $(BUILD)/synth/tmu.v: $(BUILD)/stamps/synth.sum
 # stage's inputs, so they are built before it.
 OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit
 FLOW := $(BUILD)/flow
-# Release 1.1's sources, synthesis and ECO stages.
+# The sources, synthesis and stages of an ECO on the final database.
 ECO := $(BUILD)/eco
 ECO_FLOW := $(ECO)/flow
 ECO_REPORTS := $(ECO)/reports
@@ -129,7 +129,7 @@ check-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(STAGE) $(DATABASE)
 
 early:
-	signoff run signoff/tmu_1_0.toml --early $(DATABASE) --out $(BUILD)/signoff/early
+	signoff run signoff/tmu.toml --early $(DATABASE) --out $(BUILD)/signoff/early
 
 # PIN ORDER
 # The order and position of every pin, written from the pins stage's database into the documents.
@@ -137,18 +137,17 @@ pin-order: $(FLOW)/3_pins.odb
 	openroad -python -no_splash -exit scripts/pin_order.py $< doc/pin_order.rst
 
 # FUNCTION AND DOCUMENTS
-# Release 1.1's function: its RTL, model and bench are the patched copy.
-ci-function: $(ECO)/design.json
+ci-function:
 	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
-	scripts/check_clear_mutants.sh $(ECO)/src $(BUILD)/clear-mutants
+	scripts/check_clear_mutants.sh . $(BUILD)/clear-mutants
 
 # Hand-made mutants of the count clear (tests/cases/clear_mutants), each of which the bench must catch; five
 # Verilator builds side by side, one core each.
-clear-mutants: $(ECO)/design.json
-	scripts/check_clear_mutants.sh $(ECO)/src $(BUILD)/clear-mutants
+clear-mutants:
+	scripts/check_clear_mutants.sh . $(BUILD)/clear-mutants
 
-xprop: $(ECO)/design.json
-	scripts/check_xprop.sh $(ECO)/src/rtl
+xprop:
+	scripts/check_xprop.sh
 
 docs:
 	for file in doc/*.rst; do python3 -m docutils --halt=warning $$file > /dev/null || exit 1; done
@@ -185,40 +184,38 @@ define make_views
 endef
 
 VIEWS := $(BUILD)/views
-views: $(ECO_FLOW)/13_final.odb
-	$(call make_views,$<,$(ECO_FLOW),$(VIEWS),26_eco_views)
-
-views-1.0: $(FLOW)/13_final.odb
-	$(call make_views,$<,$(FLOW),$(BUILD)/views-1.0,14_views)
+views: $(FLOW)/13_final.odb
+	$(call make_views,$<,$(FLOW),$(VIEWS),14_views)
 
 # SIGN-OFF
-# Release 1.1 to GDS, the sign-off command on it, then the project's own checks. Each check runs even when an
+# The block to GDS, the sign-off command on it, then the project's own checks. Each check runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to
 # runs/signoff.csv, which the sign-off's record check compares with later.
-signoff: $(ECO_FLOW)/13_final.odb
-	status=0; \
-	scripts/check_xprop.sh $(ECO)/src/rtl || status=1; \
-	python3 scripts/vt_share.py $(ECO_FLOW)/13_final.v || status=1; \
-	$(MAKE) --no-print-directory check-floorplan DATABASE=$(ECO_FLOW)/13_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-scan NETLIST=$(ECO_FLOW)/13_final.v || status=1; \
-	python3 scripts/eco_frozen.py $(ECO)/patch.json $(ECO_REPORTS) signoff/tmu.frozen.toml || status=1; \
-	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
-
-# Release 1.0 on its own, as it was signed off.
-signoff-1.0: final
+signoff: $(FLOW)/13_final.odb
 	status=0; \
 	scripts/check_xprop.sh || status=1; \
 	python3 scripts/vt_share.py $(FLOW)/13_final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(FLOW)/13_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
-	signoff run signoff/tmu_1_0.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu-1.0 || status=1; \
+	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# RELEASE 1.1 BY ECO
-# Release 1.0's RTL, bench and scripts stay as they are, so the stages above rebuild its database. Release 1.1
-# is the patches in eco/ applied to a copy of rtl/, model/ and tb/, synthesized with the same settings, and
-# changed on release 1.0's final database by the ECO stages in flow/eco.mk.
+# EARLIER RELEASES
+# Each release is rebuilt and judged from an exported tree of its own commit in build/, with its own build
+# folder there, by the sign-off target of that commit. Release 1.1's target builds release 1.0 first and makes
+# the ECO on its final database. RELEASE_GOAL=TARGETS stops at other targets of that commit.
+RELEASE_1.0 := f1264f9
+RELEASE_1.1 := 3fac1ae
+RELEASE_GOAL ?= signoff
+release-1.0 release-1.1: release-%:
+	rm -rf $(BUILD)/release-$*
+	mkdir -p $(BUILD)/release-$*
+	git archive $(RELEASE_$*) | tar -x -C $(BUILD)/release-$*
+	$(MAKE) -C $(BUILD)/release-$* $(RELEASE_GOAL) THREADS=$(THREADS)
+
+# ECO SOURCES
+# A change to the released block is made as patches in eco/ applied to a copy of rtl/, model/ and tb/, which is
+# synthesized with the same settings and changed on the final database by the ECO stages in flow/eco.mk.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 STAMP_FILES_eco_source = $(ECO_PATCHES) design.json scripts/eco_design.py $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v))
 eco-source: $(ECO)/design.json

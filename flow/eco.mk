@@ -1,6 +1,6 @@
-# ECO STAGES OF RELEASE 1.1
-# Included by the Makefile. The start is release 1.0's final database, which the stages above rebuild from
-# rtl/. Each stage reruns only when the content of its inputs changes.
+# ECO STAGES
+# Included by the Makefile. The start is the final database, which the stages above rebuild from rtl/, and the
+# change is the patches of eco/. Each stage reruns only when the content of its inputs changes.
 ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 ECO_MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -74,13 +74,13 @@ $(ECO_FLOW)/13_final.odb: $(BUILD)/stamps/eco_final.sum
 	$(call run_stage,flow/final.tcl,25_eco_final,INPUT=$(ECO_FLOW)/24_fill.odb OUTPUT=$@)
 $(BUILD)/stamps/eco_final.sum: $(ECO_FLOW)/24_fill.odb
 
-# The [frozen] table of the sign-off configuration, written from the ECO stage's reports.
+# The [frozen] table of the ECO's sign-off configuration, written from the ECO stage's reports.
 eco-frozen: $(ECO_FLOW)/21_patch.odb
 	python3 scripts/eco_frozen.py $(ECO)/patch.json $(ECO_REPORTS) signoff/tmu.frozen.toml --write
 
 # REPORT
 # Slack at every corner, the spread of each clock group that took a new register, and the clock tree's levels,
-# on release 1.0's final database and on release 1.1's.
+# on the final database and on the ECO's.
 ECO_CLOCK_GROUPS := gate:u_snapshot.u_hold_gate.u_icg,port:clk,port:cfg_clk
 eco-report: $(ECO_FLOW)/13_final.odb
 	mkdir -p $(ECO_REPORTS)/scratch_start $(ECO_REPORTS)/scratch_final
@@ -91,8 +91,8 @@ eco-report: $(ECO_FLOW)/13_final.odb
 	cat $(ECO_REPORTS)/eco_start.txt $(ECO_REPORTS)/eco_final.txt
 
 # PICTURE
-# Release 1.1's final layout, drawn by the release's picture scripts, with every cell whose shape is not in
-# release 1.0's final database (the patch and the resized cells) drawn white, as the pins are.
+# The ECO's final layout, drawn by the release's picture scripts, with every cell whose shape is not in the
+# final database (the patch and the resized cells) drawn white, as the pins are.
 eco-picture: $(ECO_FLOW)/13_final.odb $(FLOW)/13_final.odb
 	mkdir -p $(ECO_REPORTS)/final
 	$(call run_stage,flow/geometry.tcl,28_eco_geometry_start,INPUT=$(FLOW)/13_final.odb GEOMETRY=$(ECO_REPORTS)/final/start.tsv)

@@ -177,9 +177,16 @@ package tmu_model_pkg;
     endfunction
 
     // REGISTERS
+    // A write to a count clears it and ignores the data. The clear comes before any event of its
+    // own cycle, so that event is counted.
     function void register_write(logic [7:0] addr, logic [31:0] data);
-      if (addr == ADDR_MODE)
-        mode_enable = data[0];
+      case (addr)
+        ADDR_MODE: mode_enable = data[0];
+        ADDR_ERR_OP: err_op = 0;
+        ADDR_ERR_TAG: err_tag = 0;
+        ADDR_ERR_REPEAT: err_repeat = 0;
+        default: ;
+      endcase
     endfunction
 
     // Fixed part of a read; STATUS and the counts come from the core and are checked by the bench.

@@ -101,6 +101,7 @@ module tmu (
   logic [15:0] error_operation;
   logic [15:0] error_tag;
   logic [15:0] error_repeat;
+  logic [2:0]  error_clear;
 
   tmu_sequencer u_sequencer (
     .clk               (clk),
@@ -127,6 +128,7 @@ module tmu (
     .store_pending     (store_waiting || store_in_flight),
     .writeback_pending (writeback_pending),
     .perform           (perform),
+    .error_clear       (error_clear),
     .error_operation   (error_operation),
     .error_tag         (error_tag),
     .error_repeat      (error_repeat)
@@ -366,6 +368,7 @@ module tmu (
   logic        request;
   logic        acknowledge;
   logic [52:0] hold;
+  logic [2:0]  clear_sent;
 
   tmu_snapshot u_snapshot (
     .clk         (clk),
@@ -374,7 +377,9 @@ module tmu (
     .request     (request),
     .acknowledge (acknowledge),
     .status      ({error_repeat, error_tag, error_operation, entries, enable_seen, entries != 3'd0}),
-    .hold        (hold)
+    .hold        (hold),
+    .clear_sent  (clear_sent),
+    .error_clear (error_clear)
   );
 
   // REGISTER PORT
@@ -395,7 +400,8 @@ module tmu (
     .request     (request),
     .acknowledge (acknowledge),
     .hold        (hold),
-    .core_reset  (core_logic_reset)
+    .core_reset  (core_logic_reset),
+    .clear_sent  (clear_sent)
   );
 
   // Scan chains are stitched after synthesis.

@@ -20,7 +20,8 @@ module tmu_registers #(
   output logic        request,
   input  logic        acknowledge,
   input  logic [52:0] hold,
-  input  logic        core_reset
+  input  logic        core_reset,
+  output logic [2:0]  clear_sent
 );
 
   localparam logic [7:0] ADDRESS_MODE       = 8'h00;
@@ -81,11 +82,33 @@ module tmu_registers #(
     end
   end
 
-  // REGISTER ACCESS
-  logic        answer;
-  logic [31:0] read_value;
+  logic answer;
 
   assign answer = reg_req && !reg_ack;
+
+  // ERROR COUNT CLEARS
+  // A clear waits in clear_pending for the next request toggle and then rides that round in clear_sent,
+  // which changes only with the toggle, so the core can take it as held data.
+  logic [2:0] clear_write;
+  logic [2:0] clear_pending;
+
+  assign clear_write = {3{answer && reg_write}} & {reg_addr == ADDRESS_ERR_REPEAT, reg_addr == ADDRESS_ERR_TAG,
+                                                   reg_addr == ADDRESS_ERR_OP};
+
+  always_ff @(posedge cfg_clk) begin
+    if (logic_reset) begin
+      clear_pending <= '0;
+      clear_sent <= '0;
+    end else if (copy) begin
+      clear_pending <= '0;
+      clear_sent <= clear_pending | clear_write;
+    end else begin
+      clear_pending <= clear_pending | clear_write;
+    end
+  end
+
+  // REGISTER ACCESS
+  logic [31:0] read_value;
 
   always_comb begin
     case (reg_addr)

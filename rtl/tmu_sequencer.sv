@@ -31,6 +31,7 @@ module tmu_sequencer
 
   output access_t     perform,
 
+  input  logic [2:0]  error_clear,      // ERR_REPEAT, ERR_TAG, ERR_OP
   output logic [15:0] error_operation,
   output logic [15:0] error_tag,
   output logic [15:0] error_repeat
@@ -406,13 +407,20 @@ module tmu_sequencer
       error_tag <= '0;
       error_repeat <= '0;
     end else begin
-      if (illegal_accepted && error_operation != 16'hFFFF) begin
+      // A clear restarts the count from the event of its own cycle, so no event is lost.
+      if (error_clear[0]) begin
+        error_operation <= {15'd0, illegal_accepted};
+      end else if (illegal_accepted && error_operation != 16'hFFFF) begin
         error_operation <= error_operation + 16'd1;
       end
-      if (load_valid && !load_keep && error_tag != 16'hFFFF) begin
+      if (error_clear[1]) begin
+        error_tag <= {15'd0, load_valid && !load_keep};
+      end else if (load_valid && !load_keep && error_tag != 16'hFFFF) begin
         error_tag <= error_tag + 16'd1;
       end
-      if (load_valid && load_repeat && error_repeat != 16'hFFFF) begin
+      if (error_clear[2]) begin
+        error_repeat <= {15'd0, load_valid && load_repeat};
+      end else if (load_valid && load_repeat && error_repeat != 16'hFFFF) begin
         error_repeat <= error_repeat + 16'd1;
       end
     end

@@ -6,7 +6,9 @@ module tmu_snapshot (
   input  logic        request,
   output logic        acknowledge,
   input  logic [52:0] status,
-  output logic [52:0] hold
+  output logic [52:0] hold,
+  input  logic [2:0]  clear_sent,
+  output logic [2:0]  error_clear
 );
 
   logic request_seen;
@@ -44,5 +46,25 @@ module tmu_snapshot (
       hold <= status;
     end
   end
+
+  // ERROR COUNT CLEARS
+  // The clear bits change only with the request toggle, so they are taken with the hold register and
+  // applied in the cycle after the capture.
+  logic [2:0] clear_taken;
+  logic       captured;
+
+  always_ff @(posedge hold_clock) begin
+    if (logic_reset) begin
+      clear_taken <= '0;
+    end else begin
+      clear_taken <= clear_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    captured <= capture && !logic_reset;
+  end
+
+  assign error_clear = captured ? clear_taken : 3'b000;
 
 endmodule

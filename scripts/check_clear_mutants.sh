@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
 # Usage: scripts/check_clear_mutants.sh [SOURCE [OUT]]
-#   SOURCE: release 1.1's patched copy (default build/eco/src); OUT: work folder (default build/clear-mutants)
+#   SOURCE: a tree with rtl/, model/ and tb/ (default the checkout); OUT: work folder (default build/clear-mutants)
 #
-# Hand-made mutants of release 1.1's count clear, one patch each in tests/cases/clear_mutants: a clear that
+# Hand-made mutants of the count clear, one patch each in tests/cases/clear_mutants: a clear that
 # drops the event of its own cycle, for each count, and a clear that acts one cycle late. Each is applied to
 # a copy of SOURCE, the bench is built with Verilator and its registers run is run; the mutant is caught when
 # the run prints BENCH FAIL or hangs. The copy without a mutant must print BENCH PASS. The check fails when a
 # mutant survives, the copy without one fails, or a patch, build or run can't be done.
 #
-# Seen to fail on the bench before its clear accounting trials: with SOURCE made from the previous tests patch
-# (git show 1df4d74:eco/error_clear_tests.patch), all four survived.
+# Seen to fail on the bench before its clear accounting trials: with SOURCE made from release 1.0's sources and
+# the tests patch of 1df4d74 (git show 1df4d74:eco/error_clear_tests.patch), all four survived.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,8 +18,8 @@ fail() {
   exit 1
 }
 
-source=${1:-build/eco/src}
-[ -d "$source/rtl" ] && [ -d "$source/tb" ] && [ -d "$source/model" ] || fail "no patched copy in $source (make eco-source)"
+source=${1:-.}
+[ -d "$source/rtl" ] && [ -d "$source/tb" ] && [ -d "$source/model" ] || fail "no rtl/, model/ and tb/ in $source"
 command -v verilator > /dev/null || fail "no verilator on PATH"
 mutants=(tests/cases/clear_mutants/*.patch)
 [ -e "${mutants[0]}" ] || fail "no mutant patches in tests/cases/clear_mutants"
@@ -34,7 +34,7 @@ rtl=$(python3 -c "import json, os; print(' '.join('rtl/' + os.path.basename(f) f
 root=$(pwd)
 build_and_run() {
   local name=$1 patch=$2 copy=$out/$1
-  mkdir -p "$copy" && cp -r "$source"/. "$copy/" || return 2
+  mkdir -p "$copy" && cp -r "$source"/rtl "$source"/model "$source"/tb "$copy/" || return 2
   if [ -n "$patch" ]; then
     patch -s -d "$copy" -p1 < "$patch" > "$copy/patch.log" 2>&1 || return 2
   fi

@@ -19,6 +19,13 @@ rebuilt it from this repository before the ECO, with run 11's final DEF and netl
 Run 15 signed release 1.1 off again at commit 3fac1ae, whose only change to its sources is the
 bench's clear accounting trials, on the same layout: `SIGNOFF PASS tmu: 29 passed`.
 
+Work on release 1.2 has begun: a new layout of release 1.1's function with the same pins and
+outline. Release 1.1's two patches are folded into `rtl/`, `model/` and `tb/`, and the bench is
+release 1.1's. Release 1.1 stays the signed-off block until release 1.2 passes. Its commit is
+3fac1ae and release 1.0's is f1264f9; `make release-1.1` and `make release-1.0` rebuild and judge
+each from an exported tree of its commit in `build/`. The figures below are release 1.1's, from the
+commits named with them; the commands in the table after them now build release 1.2.
+
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
 integration notes `doc/integration.rst` and the release 1.1 ECO `doc/eco.rst`. Runs are recorded in
