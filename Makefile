@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: all eco-source eco-synth clear-mutants release-1.0 release-1.1 synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
+.PHONY: all eco-source eco-synth clear-mutants release-1.0 release-1.1 report-targets synth scan floorplan pins taps pdn global_place scan_chains place report ci ci-function ci-flow early check-floorplan xprop docs signoff views pin-order clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -69,7 +69,7 @@ $(FLOW)/3_pins.odb: $(BUILD)/stamps/pins.sum
 	$(call run_stage,flow/pins.tcl,3_pins,INPUT=$(FLOW)/2_floorplan.odb OUTPUT=$@)
 $(BUILD)/stamps/pins.sum: $(FLOW)/2_floorplan.odb
 
-STAMP_FILES_pdn = $(FLOW)/3_pins.odb flow/libraries.tcl flow/pdn.tcl flow/pdn_grid.tcl
+STAMP_FILES_pdn = $(FLOW)/3_pins.odb flow/libraries.tcl flow/pdn.tcl flow/pdn_grid.tcl flow/pdn_bands.tcl
 pdn: $(FLOW)/4_pdn.odb
 $(FLOW)/4_pdn.odb: $(BUILD)/stamps/pdn.sum
 	$(call run_stage,flow/pdn.tcl,4_pdn,INPUT=$(FLOW)/3_pins.odb OUTPUT=$@)
@@ -81,7 +81,7 @@ $(FLOW)/5_taps.odb: $(BUILD)/stamps/taps.sum
 	$(call run_stage,flow/taps.tcl,5_taps,INPUT=$(FLOW)/4_pdn.odb OUTPUT=$@)
 $(BUILD)/stamps/taps.sum: $(FLOW)/4_pdn.odb
 
-STAMP_FILES_global_place = $(FLOW)/5_taps.odb flow/libraries.tcl flow/global_place.tcl constraints/tmu_func.sdc flow/scan_enable.tcl
+STAMP_FILES_global_place = $(FLOW)/5_taps.odb flow/libraries.tcl flow/global_place.tcl constraints/tmu_func.sdc flow/scan_enable.tcl flow/spares.tcl
 global_place: $(FLOW)/6_global_place.odb
 $(FLOW)/6_global_place.odb: $(BUILD)/stamps/global_place.sum
 	$(call run_stage,flow/global_place.tcl,6_global_place,INPUT=$(FLOW)/5_taps.odb OUTPUT=$@)
@@ -172,7 +172,7 @@ define make_views
 	$(call run_stage,flow/views.tcl,$(4)_shift,INPUT=$(1) VIEWS=$(3) PROCESS=TT MODE=shift)
 	cp $(2)/13_final.gds $(3)/tmu.gds
 	cp $(2)/13_final.v $(3)/tmu.v
-	cp $(2)/scan_chains.txt $(3)/scan_chains.txt
+	cp $(2)/scan_chains_cts.txt $(3)/scan_chains.txt
 	rm -f $(3)/check.txt
 	status=0; \
 	for check in "timing SS" "timing TT" "timing FF" layout; do \
@@ -193,12 +193,41 @@ views: $(FLOW)/13_final.odb
 # runs/signoff.csv, which the sign-off's record check compares with later.
 signoff: $(FLOW)/13_final.odb
 	status=0; \
+	$(MAKE) --no-print-directory $(BUILD)/reports/final/tmu.lef || status=1; \
+	python3 scripts/check_abstract.py tests/cases/tmu_1_1.lef $(BUILD)/reports/final/tmu.lef || status=1; \
 	scripts/check_xprop.sh || status=1; \
 	python3 scripts/vt_share.py $(FLOW)/13_final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan DATABASE=$(FLOW)/13_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
+	openroad -python -no_splash -exit scripts/list_spares.py $(FLOW)/13_final.odb $(BUILD)/reports/final/spares.txt \
+		|| status=1; \
+	$(MAKE) --no-print-directory report-targets || status=1; \
 	signoff run signoff/tmu.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# RELEASE TARGETS
+# Clock figures of the extracted final database, the hold cells of each stage and the congestion at global
+# route, checked against the release's targets. The figures are in the folder's targets.txt. As for the views,
+# THREADS must be the build's, or make routes the block again.
+TARGET_REPORTS := $(BUILD)/reports/targets
+HOLD_DATABASES := 9_cts 10_groute 11_droute 11_eco 13_final
+report-targets: $(foreach stage,$(HOLD_DATABASES),$(FLOW)/$(stage).odb)
+	mkdir -p $(TARGET_REPORTS)
+	$(call run_stage,flow/report_clock.tcl,15_targets_clock,INPUT=$(FLOW)/13_final.odb SDC=$(MODE_SDC) \
+		REPORT=$(TARGET_REPORTS)/clock.txt SCRATCH=$(TARGET_REPORTS))
+	for stage in $(HOLD_DATABASES); do \
+	  $(call run_stage,flow/report_hold_cells.tcl,15_targets_hold_$$stage,INPUT=$(FLOW)/$$stage.odb \
+	    REPORT=$(TARGET_REPORTS)/hold_$$stage.txt) || exit 1; \
+	done
+	python3 scripts/check_targets.py $(TARGET_REPORTS) $(BACKEND_REPORTS) > $(TARGET_REPORTS)/targets.txt; \
+	status=$$?; cat $(TARGET_REPORTS)/targets.txt; exit $$status
+
+# ABSTRACT
+# The final database's abstract, written as the views write theirs, for the comparison with release 1.1's.
+$(BUILD)/reports/final/tmu.lef: $(FLOW)/13_final.odb flow/libraries.tcl flow/abstract.tcl flow/abstract_lef.tcl
+	rm -f $@
+	$(call run_stage,flow/abstract.tcl,13_abstract,INPUT=$< LEF=$@.new)
+	mv $@.new $@
 
 # EARLIER RELEASES
 # Each release is rebuilt and judged from an exported tree of its own commit in build/, with its own build

@@ -174,3 +174,198 @@ are the ten added registers, which are new sinks of the clock tree, and the gate
 ``make eco-frozen`` writes the table from the patch stage's reports, and ``make signoff`` fails when the
 committed table differs from them. signoff/tmu_1_0.toml judges release 1.0 on its own
 (``make signoff-1.0``).
+
+Spare cells
+-----------
+
+Release 1.2 is a new layout of the block that carries spare cells, so that a later change can be made in
+the metal layers only. flow/spares.tcl is written to be sourced at the end of the global placement stage,
+after ``global_placement``. It adds 38 groups of spare cells to the placed database, and the detailed
+placement of the next stages legalizes them with every other cell.
+
+Groups
+~~~~~~
+
+Every point of the core must lie within 25 um of the centre of a group, measured as Manhattan distance.
+The groups stand on a staggered grid of four rows, each row shifted by half a column from its neighbours:
+
+- Columns are 22.42 um apart (nine to the 201.8 um core width).
+- Rows are 12 um in from the bottom and top core edges and 34.03 um apart, at y = 13.1, 47.1, 81.1 and
+  115.2 um.
+- The first and third rows hold ten groups, from the west core edge to the east one. The second and
+  fourth rows hold nine, halfway between.
+
+Between two rows the farthest point is a quarter column plus half a row away (5.6 + 17.0 = 22.6 um), and
+at the top and bottom edges it is the edge distance plus half a column (12 + 11.2 = 23.2 um). A grid point
+with no rows under the whole group is moved along its row or column to the nearest spot that has them.
+The rows stop at the core edges and were cut around the macros and their halos, so this moves the four
+groups at the core edges and the two that would fall on the accumulator banks. On run 13's global
+placement the farthest core point is 23.8 um from a group, before and after legalization.
+
+Each group holds one cell of each function that the release 1.1 count clear used and two scan flops. Each
+exact type in every group would take 30 cells a group, 1.7% of the block, so the gates are grouped by
+function, and each function is the Vt and drive that the clear used most. One tie cell
+(TIELOx1_ASAP7_75t_L) holds every input of the group low, the flops' CLK, D, SE and SI included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 12 12 16
+
+   * - function
+     - cell
+     - per group
+     - in all
+     - clear used
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 38
+   * - AND3
+     - AND3x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 38
+   * - INV
+     - INVx1_ASAP7_75t_R
+     - 1
+     - 38
+     - 37
+   * - OR3
+     - OR3x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 30
+   * - BUF
+     - BUFx2_ASAP7_75t_SL
+     - 1
+     - 38
+     - 27
+   * - OR2
+     - OR2x2_ASAP7_75t_SL
+     - 1
+     - 38
+     - 16
+   * - OAI21
+     - OAI21x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 14
+   * - OA211
+     - OA211x2_ASAP7_75t_R
+     - 1
+     - 38
+     - 13
+   * - XNOR2
+     - XNOR2x2_ASAP7_75t_R
+     - 1
+     - 38
+     - 13
+   * - AND2
+     - AND2x2_ASAP7_75t_R
+     - 1
+     - 38
+     - 12
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 8
+   * - OA21
+     - OA21x2_ASAP7_75t_R
+     - 1
+     - 38
+     - 6
+   * - OR5
+     - OR5x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 6
+   * - AO21
+     - AO21x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 6
+   * - OR4
+     - OR4x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 6
+   * - AO32
+     - AO32x1_ASAP7_75t_R
+     - 1
+     - 38
+     - 2
+   * - AND4
+     - AND4x1_ASAP7_75t_SL
+     - 1
+     - 38
+     - 1
+   * - XOR2
+     - XOR2x2_ASAP7_75t_R
+     - 1
+     - 38
+     - 1
+   * - scan flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - 76
+     - 10
+
+The 760 gates and flops take 97.0 um2, and the 38 tie cells 1.7 um2. That is 1.1% of the roughly
+67,000 cells of the block and 0.4% of the core area.
+
+A cell is named ``spare_<group>_<type>_<n>``, for example ``spare_g14_nand2_0``, and the tie net
+``spare_<group>_tie``. Groups are numbered from g00 at the south-west corner, row by row. The gates and
+the tie cell have dont_touch, which keeps repair from sizing, buffering or removing them. The flops have
+none, because the tree builder stops on a dont_touch flop. Their clock pins are tied, so they are no
+clock sinks. Note that ``global_connect`` passes over dont_touch cells, so flow/spares.tcl
+connects the supplies before it sets dont_touch.
+
+Every stage after global placement must pass over instances named ``spare_*`` wherever it collects scan
+flops. The scan stitch collects every SDFH flop and stops on any that is not clocked from a clock port,
+and a spare flop is clocked from its tie cell.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only ECO keeps every base layer as it is. No cell moves or changes master, so sizing and Vt swaps
+are not available, and only the wires and vias change. For each gate of the change:
+
+- Take the nearest group, from the centre of the pins that the gate will connect, that still has a free
+  cell of the gate's function. A function without a spare is built from the others.
+- Clear the cell's dont_touch. OpenDB refuses to disconnect a pin of a dont_touch cell.
+- Disconnect the inputs that the change uses from the tie net and connect them and the output to the
+  change's nets. Inputs that the change leaves unused stay tied.
+- For a flop, move CLK from the tie net to the clock leaf of the nearest register of its clock group, and
+  stitch SI into that register's chain as the release 1.1 patch did, or leave SI and SE tied.
+
+A cell taken from a group is no longer spare and must be renamed, since the listing below would report it
+as an untied spare. The counts then fall below those of the clear, so the listing judges a layout only
+before its first metal-only change.
+
+Listing the spares
+~~~~~~~~~~~~~~~~~~
+
+scripts/list_spares.py lists the spare cells of a database by group, with master and origin, counts them
+by function and finds the core point farthest from every group centre, on a 0.5 um grid:
+
+.. code-block:: sh
+
+   openroad -python -no_splash -exit scripts/list_spares.py build/flow/8_place.odb spares.txt
+
+The table (group, instance, master, x and y in um) goes to the second argument, or to the log without one.
+The last line is ``SPARES PASS: ...`` or ``SPARES FAIL: ...``, and the script exits with 1 when:
+
+- no spare cell is found, or a spare cell is not placed,
+- a core point is more than 25 um from the nearest group centre,
+- a function has fewer spares than the count clear used (the table above),
+- a spare gate has no dont_touch or an input that no tie cell drives,
+- a spare flop has dont_touch, its SI is not driven by a tie cell (it is on a scan chain), or its clock
+  pin or another input is not tied.
+
+On run 13's global placement with the groups added, the script passes before and after legalization and
+after the detailed placement stage (38 groups, 23.8 um). It was seen to fail on copies of that database
+with one group removed (37 NAND2 and 37 AND3, 34.7 um), with one group moved 22 um onto its neighbour
+(34.4 um), and with five single faults (a gate without dont_touch, an open gate input, a flop's SI driven
+by another flop, a flop's CLK on ``clk`` and a flop with dont_touch), and on a database without spares.

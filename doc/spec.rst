@@ -805,14 +805,13 @@ east pins are on M4.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails along the rows, straps on M5 to M7 as the ASAP7 grid needs
-them, and top straps on M8 and M9. The block's supply pins are its M9 straps. Each macro
-gets M5 straps over its M4 supply pins. Signals route on M1 to M7. Static IR drop must stay
-within 2% per rail, counting 3 mW for each tile bank and 4 mW for each accumulator bank.
+The grid uses M1 and M2 rails along the rows, straps on M5 to M7, and top straps on M8 and
+M9. The block's supply pins are its M9 straps. Each macro gets M5 straps over its M4 supply
+pins. Signals route on M1 to M7. Static IR drop must stay within 2% per rail (14 mV of
+0.7 V), counting 3 mW for each tile bank and 4 mW for each accumulator bank.
 
 The workload draws about 105 mW at TT, some 6 uA per square micron over the core, and a
-bank three times that density. The straps stand at these pitches (each a VDD and VSS
-pair):
+bank three times that density. Releases 1.0 and 1.1 used one pitch everywhere:
 
 =====  ===========  ===========  ===========================================
 layer  width (um)   pitch (um)   role
@@ -827,9 +826,48 @@ M9     1.6          10.8         upright, the block's supply pins
 
 The first grid had half that density on M5 to M7 and a 32.4 um pitch on M8 and M9. On run
 3's layout it dropped 9.8%, most of it on M7 straps that carried 21.6 um of rows over
-32.4 um to the next M8 strap. The grid above dropped 1.8% (VDD) and 1.9% (VSS) on the same
-layout with 2.16 um straps over the banks, the most at the accumulator banks, so the bank
-straps were then halved in pitch.
+32.4 um to the next M8 strap.
+
+Release 1.1's drop, read from the sign-off's voltage maps of run 15 in regions of 25.5 x
+32.1 um, was highest at the accumulator banks and low in the north half:
+
+==================================  ===============  ===============
+rows (north to south)               VDD drop (mV)    VSS drop (mV)
+==================================  ===============  ===============
+y 96 to 128 um, grid band           1.7 to 2.6       1.7 to 2.6
+y 64 to 96 um, accumulator banks    2.0 to 11.9      2.0 to 11.5
+y 32 to 64 um, operand band, banks  6.3 to 7.7       4.1 to 8.0
+y 0 to 32 um, I/O band, banks       4.0 to 6.2       6.7 to 7.1
+==================================  ===============  ===============
+
+Its global route had 564 gcells at 100% and 2,556 above 90%, almost all of them in the
+south half (y below 64 um), about 30 full gcells in each 25.5 um column, and 61 beside
+the accumulator banks. Over a bank only M6 runs across, and each half's rotation crosses
+the bank band there.
+
+Release 1.2 sets the pitch by band. M8 and M9 stay as they were, so the block's pins and
+abstract do not change:
+
+=========================================  ==============================================
+band                                       change
+=========================================  ==============================================
+accumulator banks                          M7 straps at 2.16 um over each bank and its
+                                           halo, joined to M6 and M8
+bank band, y 14 to 47 um                   M6 at 10.8 um, to free horizontal tracks over
+                                           the banks for the rotations
+north of the accumulator banks,            M5 and M6 at 10.8 um
+y above 101 um
+elsewhere                                  as before
+=========================================  ==============================================
+
+The M6 straps over a tile bank carry its 3 mW from the bank's M5 straps to M7. With M6 at
+10.8 um, a bank 21.6 um tall keeps two M6 pairs, and the current in an M5 strap runs up to
+5.4 um to the nearest M6 strap instead of 2.7 um. At 4.3 mA over the bank's 15 strap pairs
+(3.9 ohm per um of a 0.12 um strap) that adds about 1.5 mV to the bank band's 7.7 mV. The
+north band's straps carry the grid and accumulate logic at 2 mV today, and doubling their
+pitch is expected to add 1 to 2 mV. The accumulator banks' extra M7 straps take their drop
+from 11.9 mV toward the tile banks'. The sign-off's drop map of release 1.2, in the same
+regions, checks each figure.
 
 Routing and antennas
 --------------------
@@ -839,6 +877,21 @@ M3 and 10% of M4 to M7 for pin access and the grid. Its summary counts the overf
 gcells, and a run is taken on to detailed routing only from a global route with none. The ASAP7 technology LEF states no antenna rules, so the flow runs
 ``check_antennas`` after detailed routing for the record and repairs nothing, and the
 sign-off antenna check has nothing to judge.
+
+Spare cells
+-----------
+
+A later change must be possible in metal only, so the block carries spare cells from global
+placement on. 38 groups stand on a staggered grid (nine columns 22.4 um apart, four rows
+34.0 um apart and 12 um in from the core's north and south edges, alternate rows shifted by
+half a column), so every point of the core is within 25 um (Manhattan) of a group's centre.
+A group that would fall on a macro or its halo moves along its row or column to the nearest
+rows. Each group holds one gate of each of the 18 functions that release 1.1's count clear
+used (inverter, buffer, NAND2, NOR2, AND2 to AND4, OR2 to OR5, OAI21, AO21, AO32, OA21,
+OA211, XOR2, XNOR2), two SDFHx1 scan flops and a tie cell. The 760 cells are 1.1% of the
+block, and the totals cover the clear's own counts (274 gates and 10 flops). Every input
+is tied low. The gates have dont_touch, and the flops are left off the scan chains, with
+their clock pins tied. ``doc/eco.rst`` says how a change picks a spare.
 
 ECO on the routed database
 --------------------------
@@ -864,71 +917,133 @@ it back.
 Clock tree
 ==========
 
-The ``clk`` tree has its root at the clk pin in the middle of the north edge. Its trunk
-runs south along the midline between the halves, with branches into each band of each
-half. The south I/O band is farthest from the root and gets a separate balanced branch in each
-half, because the port budgets count from the mean clock arrival at the port
-registers. The ``cfg_clk`` tree is small and starts at its east-edge pin, next to the
-register block.
+Structure
+---------
 
-The macros' clock pins are hung on the register tree, next to the channel flops that drive
-their inputs, rather than on a separate macro tree. A separate tree would clock the banks
-well before or after those flops, and the hold cells on the bank inputs would grow with
-the difference. The flow takes the macro clock pins off the tree builder's macro grouping
-and connects them to the register tree after it is built. Each clock gate sits at the
-head of its group's branch, at the centre of the group. Clock wires are estimated with M5
-parasitics and routed on M5 to M7.
+The ``clk`` tree is laid out from the floorplan by ``flow/clock_trunk.tcl`` before the tree
+builder runs. The core is cut into eight regions, four columns by two rows, each 50.4 x
+63.0 um, and every level of the tree above the registers is a cell that the script places:
 
-Insertion delay and skew targets are set from the first tree and held at later runs. The
-port budgets below carry 15 ps for the spread of port register arrivals around their mean,
-and that allowance is checked against the first tree. The sign-off limits on clock pin
-slew (60 ps at the typical corner) and on the port register spread apply from the start.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 40 28
 
-The first trees (runs 3 and 4, at SS) gave a mean insertion delay of 326 to 333 ps and 169 to
-180 ps between the earliest and the latest register. The tree builder treats each clock
-gate as one sink, with its subtree's delay as the sink's own, and the ungated registers as
-a tree of their own, and balances the two coarsely. Grouped by the gate above them, run 4's
-registers had group means from 313 to 370 ps, the ungated group at 356 ps, and its far
-registers up to 424 ps; the port registers were up to 48.8 ps from the mean against the
-45.5 ps limit.
+   * - level
+     - cell
+     - place
+     - drives
+   * - 1
+     - root, BUFx24 (SLVT)
+     - at the clk pin, mid north edge
+     - the two half buffers, 115 um of wire each way
+   * - 2
+     - half buffer, BUFx24 (SLVT)
+     - centre of each half (x 50.4 and 151.3 um, y 63.0 um)
+     - the four taps of its half, 57 um of wire each
+   * - 3
+     - tap, BUFx24 (SLVT)
+     - centre of each region
+     - the region's clock gates and head buffer
+   * - 4
+     - clock gate, ICGx5, or head buffer, BUFx16f
+     - centre of the registers it serves in the region
+     - leaf buffers, or at most 20 registers directly
+   * - 5
+     - leaf buffer, BUFx12 (SLVT)
+     - centre of its registers
+     - at most 20 registers
 
-The flow therefore balances the groups once the tree is built (``flow/clock_balance.tcl``).
-A group is the registers behind one clock gate, or those behind none. Its heads are the
-tree cells whose output feeds that group alone. In rounds, each group whose mean arrival at
-SS is more than 8 ps from the mean of all ``clk`` registers moves one step: a late head
-buffer with one or two loads is bypassed, a late clock gate or cluster buffer is moved up
-one level of the tree, and an early head gets a buffer in front. A group that has been
-given a buffer is not pulled back, so the rounds end. The bank clock pins move with the
-register leaves beside them.
+Each of the 40 clock gates of the RTL serves registers that may spread over the whole
+width of the die (the load and store port groups each hold about 520 flops along the south
+edge). The script therefore clones a gate into every region where it has at least 24
+registers, and folds smaller parts into the nearest larger one. A clone has the same clock,
+enable and test enable pins, so it is the same gate to equivalence, and it stands at the
+centre of its own registers. Every gate of ``clk`` is sized to ICGx5, because an ICGx1
+takes 92 ps at SS into 15 fF. The ungated registers of a region get a head buffer in the
+same place in the tree, so that gated and ungated registers see the same number of levels.
+Below a gate or head, the registers are split in two along the longer side of their box
+until no part holds more than 20, and each part gets a leaf buffer at its centre.
 
-The targets, with run 7's figures at SS (the first run with the balance). The clock tree
-stage's summary gives the group figures and the spread on the placement estimate after the
-balance; sign-off gives the others on the extracted tree:
+The root, half and tap nets are routed at twice the default width and spacing on M4 to M7,
+which halves their resistance per micron. The tree builder builds only ``cfg_clk``, whose
+registers sit beside its pin on the east edge.
 
-==================================================  ===========  ===========
-tree figure at SS                                   target       run 7
-==================================================  ===========  ===========
-mean insertion delay of the registers (sign-off)    350 ps       306.1 ps
-worst group mean from the mean of all registers     15 ps        18.5 ps
-port registers from the mean (sign-off)             30 ps        15.5 ps
-spread of all ``clk`` registers                     60 ps        59.1 ps
-==================================================  ===========  ===========
+The banks' clock pins are hung on the register tree, next to the flops that drive their
+inputs, rather than on a tree of their own. A separate macro tree would clock the banks well
+before or after those flops, and the hold cells on the bank inputs would grow with the
+difference. The flow takes the bank clock pins off before the tree is built and gives each
+its own buffer beside the nearest ungated leaf, on that leaf's input net.
 
-The worst group is 3.5 ps over its target, 18.5 ps late, and the last round left it there:
-a group that has been given a buffer is not pulled back, and a head whose driver is no tree
-buffer cannot move up. The port budgets below carry 15 ps for the spread of port
-register arrivals around their mean, which run 7 meets to within half a picosecond, far
-inside sign-off's 45.5 ps. Hold repair after the tree took 3,314 buffers (8,376 in run 3,
-5,673 in run 4).
+Insertion delay
+---------------
 
-The 18.5 ps group comes from the balance's step. Its group was 8.9 ps early in the first
-round, the buffer it got moved it about 27 ps, and a group given a buffer is never pulled
-back. Run 10, a trial of commit ff20d53 on run 9's placement, balanced against each round's
-mean, used a BUFx3 step (22 ps at SS) and took back a buffer that overshot. Its worst group
-came to 10.2 ps, and restitching the scan chains leaf by leaf after the tree brought the
-hold cells after the tree from 3,442 to 3,172. Its setup after global-route repair fell
-from -21.7 to -39.9 ps, and it was stopped before routing, so the release flow keeps the
-earlier balance and its 18.5 ps against the 15 ps target.
+The targets are a mean ``clk`` register arrival of at most 200 ps at SS, through at most nine
+levels from the pin, and every group (the registers of one gate or of no gate) within 15 ps
+of the mean of all registers. The first trial of this structure on the folded RTL's
+placement gave these steps at SS, on the placement estimate of M5 wires for every clock net:
+
+=====================================  =============  ===========
+point                                  arrival (ps)   step (ps)
+=====================================  =============  ===========
+root input (pin driver model)          11.7           11.7
+half buffer inputs                     71.9           60.2
+tap inputs                             126.3          54.4
+gate and head inputs                   168.8          42.5
+leaf inputs                            217.9          49.1
+register clock pins                    259.0          41.1
+=====================================  =============  ===========
+
+The trunk's three stages take 157 ps of this, mostly in wire. The estimate counts the trunk
+at M5's 19.3 ohm per micron, and halving that resistance alone takes the mean at the
+registers about 30 ps earlier. Extraction of run 13's routed tree gave a mean 6% below the
+clock tree stage's estimate. The mean of the routed tree is therefore expected near 200 ps,
+and the sign-off's figure decides the target.
+
+At FF the same tree arrives at about 165 ps on the estimate. A register is at most six
+levels from the pin: five, plus one balance buffer.
+
+Group balance
+-------------
+
+Gates and heads stand at different distances from their tap, and leaf counts differ, so the
+groups arrive up to about 40 ps apart. ``flow/clock_balance.tcl`` moves each group whose mean
+arrival at SS is more than 8 ps before the mean of all ``clk`` registers, by a buffer in
+front of its gate or head (BUFx2 for up to 22 ps, else BUFx4). A late group is left alone,
+because the only way to pull it earlier would be to move its gate up the trunk, past its tap.
+The latest groups are then the worst, about 17 ps after the mean in the first trial.
+
+The port registers must stay within 45.5 ps of the mean arrival at SS (sign-off), and the
+port budgets below carry 15 ps for their spread around it.
+
+Hold at the ports and the banks
+-------------------------------
+
+An input's minimum delay is 0 from the arrival at the register nearest the mean, so the
+first flop of a south input sees its hold requirement (8 ps uncertainty, the flop's own hold
+and the flow's 10 ps margin) against a pin-to-flop path of only the input buffer and a few
+microns of wire, plus whatever its own clock arrives after the mean. The load port's input
+gate clones are therefore left where the balance leaves them and never delayed. The banks'
+clock pins arrive with the ungated leaf beside them, so the bank input flops launch at
+about the bank's own clock and each bank input needs its 55 ps of hold at FF in delay cells,
+as before.
+
+Scan chains by clock leaf
+-------------------------
+
+Chains are stitched after global placement within clock-gate groups, before the tree
+exists. After the tree and the balance the flow restitches each chain leaf by leaf
+(``flow/scan_reorder.tcl``): a chain keeps its flops, ports and first and last flop and takes
+its flops leaf by leaf, since a hop between two leaves sees their skew as a hold miss while
+the flops of one leaf share their clock edge. On run 9's placement this took the hold cells
+before scan inputs from 329 to 42.
+
+Release 1.1's tree
+------------------
+
+Releases 1.0 and 1.1 used the tree builder for all of ``clk`` with a group balance that also
+moved late gates up the tree. Their tree reached its registers at 307 ps mean at SS through
+up to 12 levels, with the builder's delay buffers on the root and 3,442 hold cells after
+the tree; its worst group was 18.8 ps from the mean on the extracted final database.
 
 Budgets
 =======

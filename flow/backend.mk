@@ -7,7 +7,8 @@ BACKEND_REPORTS := $(BUILD)/reports/backend
 
 .PHONY: cts groute droute eco fill final pictures
 
-STAMP_FILES_cts = $(FLOW)/8_place.odb flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl $(MODE_SDC)
+STAMP_FILES_cts = $(FLOW)/8_place.odb flow/corners.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+	flow/scan_reorder.tcl $(MODE_SDC)
 cts: $(FLOW)/9_cts.odb
 $(FLOW)/9_cts.odb: $(BUILD)/stamps/cts.sum
 	mkdir -p $(BACKEND_REPORTS)

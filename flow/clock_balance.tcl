@@ -1,20 +1,19 @@
 # CLOCK BALANCE
 # Sourced by the clock tree stage once the tree is built, the bank clock pins are hung on it and the clocks are
-# propagated. The tree builder balances each clock gate's subtree as one sink of a separate tree, and the ungated
-# registers as a tree of their own, so the groups of registers behind the gates and the ungated group reach
-# their clock pins up to 60 ps apart. Here each group is moved toward the mean arrival of all registers of
-# the clock at the slow corner.
+# propagated. Gates and heads stand at different distances from their tap and drive different numbers of
+# leaves, so the groups of registers behind them reach their clock pins up to about 40 ps apart. Here each
+# group is moved toward the mean arrival of all registers of the clock at the slow corner.
 #
 # A group is the set of registers behind one clock gate, or the registers behind no gate. A group's heads are
 # the drivers (tree buffers or its clock gate) whose output nets feed that group alone, while their input net
 # also feeds other groups. Each round moves every head of a group whose mean arrival is off the target by more
 # than the tolerance by one step:
-#   - too late: a head buffer with one or two loads is bypassed (its loads go to its input net and it is
-#     removed); a head clock gate, or a buffer that drives a cluster, is moved up to the input net of the
-#     buffer that drives it;
+#   - too late, where pulling is allowed: a head buffer with one or two loads is bypassed (its loads go to its
+#     input net and it is removed); a head clock gate, or a buffer that drives a cluster, is moved up to the
+#     input net of the buffer that drives it;
 #   - too early: a buffer is put in front of the head.
 # A group that has been given a buffer is not pulled earlier again. The rounds end when no group can be
-# moved, or after the last round.
+# moved, or after the last round. The clock tree stage does not pull: a gate's only way up is past its tap.
 
 namespace eval clock_balance {
   variable delay_master BUFx4_ASAP7_75t_L
@@ -103,13 +102,14 @@ namespace eval clock_balance {
     return $found
   }
 
-  proc insert_before {inst} {
+  proc insert_before {inst {master ""}} {
     variable delay_master
+    if {$master eq ""} { set master $delay_master }
     variable inserted
     set block [ord::get_db_block]
     set input [clock_input $inst]
     set net [$input getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] clkbal_buf_$inserted]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbal_buf_$inserted]
     set output [odb::dbNet_create $block clkbal_net_$inserted]
     $output setSigType CLOCK
     $input disconnect
@@ -162,7 +162,21 @@ namespace eval clock_balance {
   }
 
   # Moves the groups of one clock toward the mean arrival of its registers. Returns the report lines.
-  proc run {clock tolerance rounds} {
+  # With pull 0 a late group is left as it is, and an early group gets a small buffer for a deficit of up to
+  # small_step_ps and the delay buffer for more.
+  variable small_master BUFx2_ASAP7_75t_L
+  variable small_step_ps 22
+
+  # The load port's input flops take their data straight from the pins, whose minimum delay counts from the
+  # mean arrival, so their groups may stay early by up to early_limit_ps to save hold cells on the inputs.
+  variable early_groups {u_load_port.u_input_gate.u_icg*}
+  variable early_limit_ps 14
+
+  proc run {clock tolerance rounds {pull 1}} {
+    variable small_master
+    variable small_step_ps
+    variable early_groups
+    variable early_limit_ps
     variable inserted
     variable bypassed
     variable moved
@@ -186,11 +200,19 @@ namespace eval clock_balance {
         if {$round == $rounds || abs($offset) <= $tolerance} continue
         # A group that has been given a buffer is not pulled earlier again, so the rounds cannot swing it
         # back and forth: pulls are coarse (a level of the tree), buffers fine.
-        if {$offset > 0 && [dict exists $pushed $group]} continue
+        if {$offset > 0 && ([dict exists $pushed $group] || !$pull)} continue
+        set early 0
+        foreach pattern $early_groups {
+          if {[string match $pattern $group]} { set early 1 }
+        }
+        if {!$pull && $early && $offset >= -$early_limit_ps} continue
         if {$offset < 0} { dict set pushed $group 1 }
         foreach inst $members {
           if {$offset > 0} {
             incr changes [pull_earlier $inst]
+          } elseif {!$pull && -$offset <= $small_step_ps} {
+            insert_before $inst $small_master
+            incr changes
           } else {
             insert_before $inst
             incr changes

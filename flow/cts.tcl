@@ -29,11 +29,30 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $bank_pins] macro clock pins taken off the tree"
 
-# CLOCK TREE
-# A BUFx12 tree with its trunks on M5 keeps the insertion delay near 300 ps in LVT.
+# CLK BY REGION
+# The trunk, gates, heads and leaves of clk are built from the floorplan, and the tree builder builds only
+# cfg_clk, whose 69 registers sit beside its pin.
+source flow/clock_trunk.tcl
 repair_clock_inverters
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+clock_trunk::build [[$block findBTerm clk] getNet]
+set config_net [[$block findBTerm cfg_clk] getNet]
+set tree_nets [list $config_net]
+foreach iterm [$config_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend tree_nets [[$inst findITerm GCLK] getNet] }
+}
+set line [format "trunk gates_cloned %d clones %d heads %d leaves %d" $clock_trunk::gates_cloned \
+  $clock_trunk::clones $clock_trunk::heads $clock_trunk::leaves]
+puts $line
+set channel [open $summary a]
+puts $channel $line
+close $channel
+
+# CLOCK TREE
+set names {}
+foreach net $tree_nets { lappend names [$net getName] }
+clock_tree_synthesis -clk_nets [join $names " "] -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable
 
 # Leaf buffers below a net, those that drive registers first and those that drive only clock gates after them.
 # Dummy loads of the tree have no output net and are passed over.
@@ -148,7 +167,7 @@ report_tree tree $summary
 # 8 ps, and the buffers that this adds are legalized. The SDC is read again, since the mean moves.
 source flow/clock_balance.tcl
 set channel [open $summary a]
-puts $channel [join [clock_balance::run clk 8 8] "\n"]
+puts $channel [join [clock_balance::run clk 8 4 0] "\n"]
 close $channel
 clock_balance::report_groups clk
 detailed_placement
@@ -157,6 +176,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree balance $summary
 report_clock_latency -clocks clk -digits 1
+
+# SCAN CHAINS BY CLOCK LEAF
+# The leaves are final here, so each chain is restitched leaf by leaf before hold repair. The shift check
+# and the views read the chain list written beside the database.
+source flow/scan_reorder.tcl
+set channel [open $summary a]
+puts $channel [join [scan_reorder::run [file dirname $::env(OUTPUT)]/scan_chains_cts.txt] "\n"]
+close $channel
+estimate_parasitics -placement
 
 # The functional SDC holds scan_en low. It is freed for repair, so that the shift paths between neighbouring
 # scan flops also get their hold repaired. Their setup at the core period is never close.
@@ -169,7 +197,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 10 -max_iterations 200 -verbose
 set before [llength [$block getInsts]]
+# The kit's delay cells (HB1 to HB4) are freed for hold repair alone: an HB4 gives about three BUFx2 of
+# delay at FF. They stay barred for every other repair, which would take them for weak buffers.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 set channel [open $summary a]
 puts $channel "repair hold_buffers $hold_buffers"

@@ -36,7 +36,7 @@ eco-patch: $(ECO_FLOW)/21_patch.odb
 $(ECO_FLOW)/21_patch.odb: $(BUILD)/stamps/eco_patch.sum
 	mkdir -p $(ECO_FLOW) $(ECO_REPORTS)
 	$(call run_stage,flow/eco_patch.tcl,21_eco_patch,INPUT=$(FLOW)/13_final.odb OUTPUT=$@ PATCH=$(ECO)/patch.json \
-		SPEF=$(ECO_FLOW)/start.spef SDC=$(MODE_SDC) REPORTS=$(ECO_REPORTS) CHAINS_IN=$(FLOW)/scan_chains.txt \
+		SPEF=$(ECO_FLOW)/start.spef SDC=$(MODE_SDC) REPORTS=$(ECO_REPORTS) CHAINS_IN=$(FLOW)/scan_chains_cts.txt \
 		CHAINS_OUT=$(ECO_FLOW)/scan_chains.txt)
 $(BUILD)/stamps/eco_patch.sum: $(FLOW)/13_final.odb $(ECO)/patch.json $(ECO_FLOW)/start.spef
 

@@ -306,7 +306,11 @@ keep_wires $block
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose
 set count_setup [llength [$block getInsts]]
+# The kit's delay cells (HB1 to HB4) are freed for hold repair alone: an HB4 gives about three BUFx2 of
+# delay at FF. They stay barred for every other repair, which would take them for weak buffers.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 note hold_buffers [expr {[llength [$block getInsts]] - $count_setup}]
 restore_wires $block
 

@@ -15,4 +15,7 @@ global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -p
 # Timing-driven placement keeps the buffers it inserts, and those need their supplies.
 global_connect
 
+# SPARE CELLS
+source flow/spares.tcl
+
 write_db $::env(OUTPUT)

@@ -83,7 +83,11 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 10 -max_iterations 200 -verbose
 set before [llength [$block getInsts]]
+# The kit's delay cells (HB1 to HB4) are freed for hold repair alone: an HB4 gives about three BUFx2 of
+# delay at FF. They stay barred for every other repair, which would take them for weak buffers.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set channel [open $summary a]
 puts $channel "repair hold_buffers [expr {[llength [$block getInsts]] - $before}]"
 close $channel

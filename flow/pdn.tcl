@@ -10,4 +10,5 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/pdn_grid.tcl
 
 pdngen
+source flow/pdn_bands.tcl
 write_db $::env(OUTPUT)

@@ -32,6 +32,8 @@ set flops {clk {} cfg_clk {}}
 set domain {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  # Spare flops have their clock and scan pins tied and stay off the chains.
+  if {[string match spare_* [$inst getName]]} continue
   lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
   if {$kind ne "port" || $clock ni {clk cfg_clk}} { error "[$inst getName] is not clocked from a clock port" }
   dict lappend flops $clock $inst

@@ -216,7 +216,9 @@ def main(path, legal):
             break
 
     # SCAN CHAINS
-    flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
+    # Spare flops have their clock and scan pins tied and stay off the chains.
+    flops = {inst.getName() for inst in cells
+             if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")}
     plain = [inst.getName() for inst in cells if re.match(r"(DFF|DHL|DLL|SDFL)", inst.getMaster().getName())]
     if plain:
         fail(f"{len(plain)} flops have no scan input, such as {plain[0]}")

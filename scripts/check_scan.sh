@@ -46,9 +46,9 @@ for chain in "${!lengths[@]}"; do
   [[ ${lengths[$chain]} =~ ^[0-9]+$ ]] || fail "$chains: chain $chain is missing or malformed"
 done
 
-# Every scan flop must be on a chain.
+# Every scan flop but the spares must be on a chain.
 listed=$(IFS=+; echo $((${lengths[*]})))
-flops=$(grep -cE '^ *SDFHx[0-9]_ASAP7_75t_(L|R|SL) ' "$netlist" || true)
+flops=$(awk '/^ *SDFHx[0-9]_ASAP7_75t_(L|R|SL) / && $2 !~ /^spare_/ { n++ } END { print n + 0 }' "$netlist")
 [ "$flops" -eq "$listed" ] || fail "the netlist has $flops scan flops and the chains list $listed"
 
 # CELL MODELS

@@ -1,0 +1,184 @@
+# GRID BY BAND
+# Sourced by the grid stage after pdngen. The generated grid has one pitch everywhere. Here every other M6 pair
+# is taken out over the bank band and every other M5 pair over each tile bank, with the vias that joined them,
+# and each accumulator bank gets M7 pairs between the grid's own, joined to M6 and M8. M8 and M9, the block's
+# pins, stay as pdngen drew them.
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# Bands, from the bank and accumulator bank rows of the floorplan.
+set tile_boxes {}
+set accumulator_boxes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_128x64"} { lappend tile_boxes [$inst getBBox] }
+  if {$master eq "fakeregfile_128x64"} { lappend accumulator_boxes [$inst getBBox] }
+}
+if {[llength $tile_boxes] != 8 || [llength $accumulator_boxes] != 2} { error "grid bands: banks not found" }
+set bank_low [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box yMin}]]
+set bank_high [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box yMax}]]
+
+# Straps of the core grid on one layer and net, by position across the strap.
+proc straps {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getWireShapeType] ne "STRIPE"} continue
+      lappend found $box
+    }
+  }
+  return $found
+}
+
+# Vias inside a box, on any of the given via names (matched as patterns).
+proc vias_in {net x0 y0 x1 y1 patterns} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      set name [expr {$via eq "NULL" ? [[$box getTechVia] getName] : [$via getName]}]
+      set hit 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set hit 1 }
+      }
+      if {!$hit} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend found $box }
+    }
+  }
+  return $found
+}
+
+# Takes out the part of a strap between low and high along it, with the vias on that part. Returns the number
+# of vias removed.
+proc cut_strap {net box low high patterns} {
+  set upright [expr {[$box getDY] > [$box getDX]}]
+  set swire [$box getSWire]
+  set layer [$box getTechLayer]
+  set type [$box getWireShapeType]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$upright} {
+    set start $y0
+    set end $y1
+  } else {
+    set start $x0
+    set end $x1
+  }
+  set low [expr {max($low, $start)}]
+  set high [expr {min($high, $end)}]
+  if {$low >= $high} { return 0 }
+  if {$upright} {
+    set vias [vias_in $net $x0 $low $x1 $high $patterns]
+  } else {
+    set vias [vias_in $net $low $y0 $high $y1 $patterns]
+  }
+  foreach via $vias { odb::dbSBox_destroy $via }
+  odb::dbSBox_destroy $box
+  foreach {piece_start piece_end} [list $start $low $high $end] {
+    if {$piece_end - $piece_start < [um 1.0]} continue
+    if {$upright} {
+      odb::dbSBox_create $swire $layer $x0 $piece_start $x1 $piece_end $type
+    } else {
+      odb::dbSBox_create $swire $layer $piece_start $y0 $piece_end $y1 $type
+    }
+  }
+  return [llength $vias]
+}
+
+# The pair index of a strap: its offset from the first strap of the layer, in units of the pitch.
+proc pair_index {box first pitch} {
+  set upright [expr {[$box getDY] > [$box getDX]}]
+  set centre [expr {$upright ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+  return [expr {int(floor(($centre - $first) / double($pitch) + 0.25))}]
+}
+
+set m6_vias {via5_6_* via6_7_*}
+set pitch [um 5.4]
+set removed_straps 0
+set removed_vias 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+
+  # M6 ACROSS THE BANK BAND
+  set first [tcl::mathfunc::min {*}[lmap box [straps $net M6] {$box yMin}]]
+  foreach box [straps $net M6] {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$centre < $bank_low || $centre > $bank_high || [pair_index $box $first $pitch] % 2 == 0} continue
+    incr removed_vias [cut_strap $net $box [$core xMin] [$core xMax] $m6_vias]
+    incr removed_straps
+  }
+}
+
+# M5 OVER THE TILE BANKS
+# Each tile bank draws 3 mW against an accumulator bank's 4 mW on about half the width of rows, so its straps
+# go from 1.08 to 2.16 um, which leaves M5 tracks over the bank for the signals that cross it.
+set m5_vias {VIA45_* via5_6_*}
+set macro_pitch [um 1.08]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach bank $tile_boxes {
+    set over {}
+    foreach box [straps $net M5] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x < [$bank xMin] || $x > [$bank xMax] || [$box yMin] > [$bank yMax] || [$box yMax] < [$bank yMin]} continue
+      lappend over $box
+    }
+    if {![llength $over]} { error "grid bands: no M5 straps over a tile bank" }
+    set first [tcl::mathfunc::min {*}[lmap box $over {$box xMin}]]
+    foreach box $over {
+      if {[pair_index $box $first $macro_pitch] % 2 == 0} continue
+      incr removed_vias [cut_strap $net $box [$box yMin] [$box yMax] $m5_vias]
+      incr removed_straps
+    }
+  }
+}
+puts "grid bands: $removed_straps straps cut, $removed_vias vias removed"
+
+# M7 OVER THE ACCUMULATOR BANKS
+# A new pair stands halfway between two of the grid's own (10.8 um), with the grid's M7 width, spacing and
+# vias.
+set added 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set existing [straps $net M7]
+  set sample [lindex $existing 0]
+  set swire [$sample getSWire]
+  set layer [$sample getTechLayer]
+  set via67 ""
+  set via78 ""
+  foreach box [$swire getWires] {
+    if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+    set via [$box getBlockVia]
+    if {$via67 eq "" && [string match via6_7_* [$via getName]]} { set via67 $via }
+    if {$via78 eq "" && [string match via7_8_* [$via getName]]} { set via78 $via }
+  }
+  if {$via67 eq "" || $via78 eq ""} { error "grid bands: no M7 vias to copy on $name" }
+  foreach bank $accumulator_boxes {
+    set low [expr {[$bank yMin] - [um 1.0]}]
+    set high [expr {[$bank yMax] + [um 1.0]}]
+    foreach box $existing {
+      foreach step {2} {
+        set x0 [expr {[$box xMin] + $step * [um 2.7]}]
+        set x1 [expr {[$box xMax] + $step * [um 2.7]}]
+        if {$x1 < [$bank xMin] - [um 1.0] || $x0 > [$bank xMax] + [um 1.0]} continue
+        odb::dbSBox_create $swire $layer $x0 $low $x1 $high STRIPE
+        incr added
+        set x [expr {($x0 + $x1) / 2}]
+        foreach {lower via} [list M6 $via67 M8 $via78] {
+          foreach cross [straps $net $lower] {
+            set y [expr {([$cross yMin] + [$cross yMax]) / 2}]
+            if {$y < $low || $y > $high || $x < [$cross xMin] || $x > [$cross xMax]} continue
+            odb::dbSBox_create $swire $via $x $y STRIPE
+          }
+        }
+      }
+    }
+  }
+}
+puts "grid bands: $added M7 straps over the accumulator banks"
