@@ -5,7 +5,9 @@ Design review
 The architecture was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings R1 to R12 come
 from that review. S1 to S5 come from a second review of the revised architecture. C1 is
-the change of release 1.1, with the case that fails on release 1.0. Each fix below is in
+the change of release 1.1, with the case that fails on release 1.0. P1 to P10 come from a
+review of release 1.2's clock tree, power grid and spare cells, worked on the first trial of
+the new tree (run 16, trial t3) and on release 1.1's sign-off drop maps. Each fix below is in
 the specification, and each finding names the bench run, assertion or physical check that
 covers it. The bench assertions (store latency bound, no-bubble rule, reset window, each
 row and completion exactly once) are active in all bench runs.
@@ -193,3 +195,76 @@ row and completion exactly once) are active in all bench runs.
        in every cycle and during traffic, back-to-back clears, clears around core resets,
        configuration resets against a clear in flight, every event accounted for across a
        clear) and bench run errors (clears at 0xFFFF)
+   * - P1
+     - Insertion from the pin at SS: root 26 ps, half buffer and 115 um of wire 70 ps, tap 48 ps,
+       gate 59 ps, leaf 36 ps; the far south-west register at 251 ps and a near north register
+       at 253 ps (the trunk runs to mid height and back). Mean 241.8 ps after the balance, and
+       halving the trunk's resistance takes only 24 ps off, so the plan's 200 ps is not met.
+     - serious
+     - Two root buffers (one a half) and two half buffers (one a row of regions), so no trunk
+       buffer drives more than two taps and 115 um; trunk nets at three times the width.
+     - run 16 trial t8 (estimate) and run 17's clock report (extracted)
+   * - P2
+     - Hold cells: the tree's repair alone put in 2,127 (limit 1,850 in all), 1,534 of them on
+       ld_data, three BUFx2 a pin: hold 5.1 ps, uncertainty 8 ps, 10 ps margin and 16.5 ps of
+       OCV against a 15.1 ps input buffer, and the input flops arrive 9.8 ps after the
+       reference register at FF.
+     - serious
+     - The kit's delay cells HB1 to HB4 are freed for hold repair alone (about three BUFx2 each
+       at FF). The input gates' own tap keeps them early.
+     - run 16 trial t6 (1,286 after the tree); run 17's target report
+   * - P3
+     - Accumulator loop: reduce_item is ungated, and the balance pushed its whole group (all
+       head buffers together) by 31.9 ps, so a column 1 running_sum captured 44.5 ps before
+       its launch; +6.1 ps after repair against the +10 ps end target.
+     - serious
+     - The registers of each head buffer form a group of their own, so one head's buffer
+       moves only its own registers.
+     - run 17's clock report (loop launch and capture) and sign-off slack
+   * - P4
+     - Bank band M6 at 10.8 um, keeping the pairs at 23.6 and 34.4 um: tile banks 12.6 to
+       13.2 mV VDD against 6.3 to 6.9 mV, I/O band 11.9 to 12.4 mV VSS, where the plan said
+       1.5 mV more.
+     - moderate
+     - Keep the pairs at 18.2, 29.0 and 39.8 um, so a bank's M5 straps reach M6 within 5.4 um
+       of either end: 9.5 to 9.9 mV VDD and 10.9 to 11.2 mV VSS on release 1.1's layout.
+       Halving the tile banks' M5 straps as well took VSS to 12.8 mV, so they stay at 1.08 um.
+     - sign-off ir of run 17
+   * - P5
+     - North band M5 and M6 at 10.8 um: 2.4 to 6.7 mV against 1.7 to 2.6 mV, for no routing
+       gain, since the north half had no full gcell.
+     - moderate
+     - The north band keeps the full grid.
+     - sign-off ir of run 17
+   * - P6
+     - Bank clock pins at 261 to 281.5 ps at SS (+20 to +40 ps on the mean): their buffers
+       hang on head nets, and the balance pushed all heads. The accumulator banks' inputs took
+       166 hold cells a bank against the plan's 110.
+     - moderate
+     - Per-head groups (P3), so a bank's buffer moves only with the head whose registers
+       feed it.
+     - run 17's hold cells by class (bank inputs)
+   * - P7
+     - The spare groups hold 21 cells, the tie cell included, so 798 in all, not 760.
+     - minor
+     - Counts corrected in the plan.
+     - ``scripts/list_spares.py`` in make signoff
+   * - P8
+     - Four balance rounds can add up to four buffers, nine levels, not the plan's six.
+     - minor
+     - The plan states nine as the bound and the report gives the measured deepest level.
+     - run 17's clock report
+   * - P9
+     - The balance's BUFx2 step is 25.6 to 31.9 ps at SS, used for deficits of 8 to 22 ps, so
+       a pushed group overshoots; the worst group was +17 ps against the pre-balance mean.
+     - minor
+     - Only deficits above 13 ps are pushed, and a late group may be pulled once, past its
+       tap.
+     - run 16 trial t8; run 17's clock report
+   * - P10
+     - Congestion from the grid change not shown: 555 of release 1.1's 564 full gcells and
+       2,455 of its 2,556 above 90% lie over the banks.
+     - minor
+     - Checked by global route on the trial's tree: 109 full gcells with M6 halved over the
+       bank band (514 with the full grid), above 90% 2,923.
+     - run 16 trials t3 and t3b; run 17's target report

@@ -851,23 +851,36 @@ abstract do not change:
 =========================================  ==============================================
 band                                       change
 =========================================  ==============================================
-accumulator banks                          M7 straps at 2.16 um over each bank and its
-                                           halo, joined to M6 and M8
-bank band, y 14 to 47 um                   M6 at 10.8 um, to free horizontal tracks over
-                                           the banks for the rotations
-north of the accumulator banks,            M5 and M6 at 10.8 um
-y above 101 um
+accumulator banks                          one more M7 pair over each bank, halfway
+                                           between the grid's own, joined to M6 and M8
+bank band, y 14 to 47 um                   M6 at 10.8 um: the pairs at 23.9 and 34.7 um
+                                           are taken out
 elsewhere                                  as before
 =========================================  ==============================================
 
-The M6 straps over a tile bank carry its 3 mW from the bank's M5 straps to M7. With M6 at
-10.8 um, a bank 21.6 um tall keeps two M6 pairs, and the current in an M5 strap runs up to
-5.4 um to the nearest M6 strap instead of 2.7 um. At 4.3 mA over the bank's 15 strap pairs
-(3.9 ohm per um of a 0.12 um strap) that adds about 1.5 mV to the bank band's 7.7 mV. The
-north band's straps carry the grid and accumulate logic at 2 mV today, and doubling their
-pitch is expected to add 1 to 2 mV. The accumulator banks' extra M7 straps take their drop
-from 11.9 mV toward the tile banks'. The sign-off's drop map of release 1.2, in the same
-regions, checks each figure.
+A tile bank's M5 straps (1.08 um) carry its 3 mW up to M6. With the pairs at 18.5, 29.3 and
+40.1 um kept, every M5 strap reaches M6 within 5.4 um of either end of the bank. On release
+1.1's layout and power, the sign-off's drop analysis of this grid (run 16) gave:
+
+==================================  ===============  ===============
+rows (north to south)               VDD drop (mV)    VSS drop (mV)
+==================================  ===============  ===============
+y 96 to 128 um                      1.7 to 2.6       1.7 to 2.6
+y 64 to 96 um, accumulator banks    2.0 to 6.5       2.0 to 7.1
+y 32 to 64 um, operand band, banks  9.5 to 9.9       6.5 to 10.4
+y 0 to 32 um, I/O band, banks       5.5 to 7.5       10.8 to 11.2
+==================================  ===============  ===============
+
+The worst drop falls from 11.9 to 9.9 mV on VDD and from 11.5 to 11.2 mV on VSS. Halving the
+tile banks' M5 straps as well freed M5 over the banks but took VSS to 12.8 mV, and keeping
+the other phase of M6 took the tile banks to 13.2 mV, so neither is used. The north band
+keeps the full grid: halving it there raised its drop from 2.6 to 6.7 mV for no routing
+gain.
+
+Over a bank only M6 and M7 run across and M5 along, so a gcell row that an M6 pair covers
+whole has no horizontal track left. The M6 straps start 0.27 um higher than in release 1.1,
+so that each pair kept over a tile bank straddles two gcell rows. With the other phase the
+global route of the trial's tree had 587 full gcells, and with this one 95.
 
 Routing and antennas
 --------------------
@@ -888,7 +901,7 @@ half a column), so every point of the core is within 25 um (Manhattan) of a grou
 A group that would fall on a macro or its halo moves along its row or column to the nearest
 rows. Each group holds one gate of each of the 18 functions that release 1.1's count clear
 used (inverter, buffer, NAND2, NOR2, AND2 to AND4, OR2 to OR5, OAI21, AO21, AO32, OA21,
-OA211, XOR2, XNOR2), two SDFHx1 scan flops and a tie cell. The 760 cells are 1.1% of the
+OA211, XOR2, XNOR2), two SDFHx1 scan flops and a tie cell. The 798 cells are 1.2% of the
 block, and the totals cover the clear's own counts (274 gates and 10 flops). Every input
 is tied low. The gates have dont_touch, and the flops are left off the scan chains, with
 their clock pins tied. ``doc/eco.rst`` says how a change picks a spare.
@@ -933,20 +946,20 @@ builder runs. The core is cut into eight regions, four columns by two rows, each
      - place
      - drives
    * - 1
-     - root, BUFx24 (SLVT)
+     - two roots, BUFx24 (SLVT)
      - at the clk pin, mid north edge
-     - the two half buffers, 115 um of wire each way
+     - the two half buffers of one half, 115 um of wire
    * - 2
-     - half buffer, BUFx24 (SLVT)
+     - four half buffers, BUFx24 (SLVT)
      - centre of each half (x 50.4 and 151.3 um, y 63.0 um)
-     - the four taps of its half, 57 um of wire each
+     - the two taps of one row of the half's regions
    * - 3
      - tap, BUFx24 (SLVT)
-     - centre of each region
-     - the region's clock gates and head buffer
+     - centre of the gates and heads of its region
+     - the region's clock gates and head buffers
    * - 4
      - clock gate, ICGx5, or head buffer, BUFx16f
-     - centre of the registers it serves in the region
+     - centre of the registers it serves
      - leaf buffers, or at most 20 registers directly
    * - 5
      - leaf buffer, BUFx12 (SLVT)
@@ -956,17 +969,22 @@ builder runs. The core is cut into eight regions, four columns by two rows, each
 Each of the 40 clock gates of the RTL serves registers that may spread over the whole
 width of the die (the load and store port groups each hold about 520 flops along the south
 edge). The script therefore clones a gate into every region where it has at least 24
-registers, and folds smaller parts into the nearest larger one. A clone has the same clock,
-enable and test enable pins, so it is the same gate to equivalence, and it stands at the
-centre of its own registers. Every gate of ``clk`` is sized to ICGx5, because an ICGx1
-takes 92 ps at SS into 15 fF. The ungated registers of a region get a head buffer in the
-same place in the tree, so that gated and ungated registers see the same number of levels.
+registers, folds smaller parts into the nearest larger one, and splits a part of more than
+80 registers in two along its longer side until none is larger. A clone has the same
+clock, enable and test enable pins, so it is the same gate to equivalence, and it stands at
+the centre of its own registers. Every gate of ``clk`` is sized to ICGx5, because an ICGx1
+takes 92 ps at SS into 15 fF. The ungated registers of a region are grouped the same way
+behind head buffers, so that gated and ungated registers see the same number of levels.
 Below a gate or head, the registers are split in two along the longer side of their box
-until no part holds more than 20, and each part gets a leaf buffer at its centre.
+until no part holds more than 20, and each part gets a leaf buffer at its centre. No gate or
+head drives more than four leaves, which keeps their own delays close.
 
-The root, half and tap nets are routed at twice the default width and spacing on M4 to M7,
-which halves their resistance per micron. The tree builder builds only ``cfg_clk``, whose
-registers sit beside its pin on the east edge.
+The load port's input gates hang on a tap of their own in each half, beside them and
+driven by the half's south buffer, so that the input flops are clocked early (see below).
+
+The root, half and tap nets are routed at three times the default width and twice the
+spacing on M4 to M7, which cuts their resistance per micron to a third. The tree builder
+builds only ``cfg_clk``, whose registers sit beside its pin on the east edge.
 
 The banks' clock pins are hung on the register tree, next to the flops that drive their
 inputs, rather than on a tree of their own. A separate macro tree would clock the banks well
@@ -978,9 +996,13 @@ Insertion delay
 ---------------
 
 The targets are a mean ``clk`` register arrival of at most 200 ps at SS, through at most nine
-levels from the pin, and every group (the registers of one gate or of no gate) within 15 ps
-of the mean of all registers. The first trial of this structure on the folded RTL's
-placement gave these steps at SS, on the placement estimate of M5 wires for every clock net:
+levels from the pin, and every group (the registers of one gate or one head) within 15 ps
+of the mean of all registers. A register is five levels from the pin, or more by the
+balance buffers in front of its gate or head, one per round of the balance and at most four.
+
+The first trial of this structure (run 16, trial t3, one root and one half buffer a half)
+gave these steps at SS on the placement estimate, which counts every clock net at M5's
+19.3 ohm per micron:
 
 =====================================  =============  ===========
 point                                  arrival (ps)   step (ps)
@@ -993,24 +1015,26 @@ leaf inputs                            217.9          49.1
 register clock pins                    259.0          41.1
 =====================================  =============  ===========
 
-The trunk's three stages take 157 ps of this, mostly in wire. The estimate counts the trunk
-at M5's 19.3 ohm per micron, and halving that resistance alone takes the mean at the
-registers about 30 ps earlier. Extraction of run 13's routed tree gave a mean 6% below the
-clock tree stage's estimate. The mean of the routed tree is therefore expected near 200 ps,
-and the sign-off's figure decides the target.
-
-At FF the same tree arrives at about 165 ps on the estimate. A register is at most six
-levels from the pin: five, plus one balance buffer.
+These are late-derated maximum arrivals. The mean arrival that the targets and the sign-off
+use was 241.8 ps after the balance. Two roots and two half buffers a half, so that no trunk
+buffer drives more than two taps, took the mean to 227 ps on the same estimate (trial t9).
+The trunk's three times wider wires are not in the estimate. Halving the clock wires'
+resistance in the estimate takes about 24 ps off, and extraction of run 13's routed tree
+gave a mean 6% below the clock tree stage's estimate, so the routed mean is expected near
+200 ps. The sign-off's figure on the extracted final database decides the target.
 
 Group balance
 -------------
 
-Gates and heads stand at different distances from their tap, and leaf counts differ, so the
-groups arrive up to about 40 ps apart. ``flow/clock_balance.tcl`` moves each group whose mean
-arrival at SS is more than 8 ps before the mean of all ``clk`` registers, by a buffer in
-front of its gate or head (BUFx2 for up to 22 ps, else BUFx4). A late group is left alone,
-because the only way to pull it earlier would be to move its gate up the trunk, past its tap.
-The latest groups are then the worst, about 17 ps after the mean in the first trial.
+Gates and heads stand at different distances from their tap and drive different numbers of
+leaves, so the groups arrive up to about 35 ps apart. ``flow/clock_balance.tcl`` compares
+each group's mean arrival at SS with the mean of all ``clk`` registers, recomputed in each
+of four rounds. A group more than 13 ps early gets a buffer in front of its gate or head
+(BUFx2, about 26 ps, for up to 22 ps, else BUFx4), and a group more than 13 ps late gets its
+leaf buffers one size larger (BUFx12 to BUFx16f to BUFx24). Pulling a late gate up past its
+tap moved it by 40 to 70 ps and the rounds did not settle (trial t8), so gates are never
+moved. The registers of each head buffer are a group of their own, so that the balance of
+one head never moves the registers of another.
 
 The port registers must stay within 45.5 ps of the mean arrival at SS (sign-off), and the
 port budgets below carry 15 ps for their spread around it.
@@ -1019,13 +1043,18 @@ Hold at the ports and the banks
 -------------------------------
 
 An input's minimum delay is 0 from the arrival at the register nearest the mean, so the
-first flop of a south input sees its hold requirement (8 ps uncertainty, the flop's own hold
-and the flow's 10 ps margin) against a pin-to-flop path of only the input buffer and a few
-microns of wire, plus whatever its own clock arrives after the mean. The load port's input
-gate clones are therefore left where the balance leaves them and never delayed. The banks'
-clock pins arrive with the ungated leaf beside them, so the bank input flops launch at
-about the bank's own clock and each bank input needs its 55 ps of hold at FF in delay cells,
-as before.
+first flop of a south input sees its hold requirement (5 ps of hold, 8 ps uncertainty, the
+flow's 10 ps margin and the 5% OCV on its own clock path) against a pin-to-flop path of
+only the port driver, the input buffer (15 ps at FF) and a few microns of wire. With the
+input flops 10 ps after the reference at FF, each input needed three BUFx2 (run 16, trial
+t3: 1,534 hold cells on ld_data). The load port's input gates therefore get their own taps,
+and the balance leaves those groups up to 14 ps early. Hold repair may also use the kit's
+delay cells HB1 to HB4 (20 to 50 ps each at FF), which no other repair may take; one of them
+replaces up to three BUFx2. The banks' clock pins arrive with the ungated leaf beside them,
+so each bank input still needs its 55 ps of hold at FF in delay cells.
+
+The target is at most 1,850 hold cells in all: those after the tree, at global route and in
+the ECO stage. Trial t6 put in 1,286 after the tree (release 1.1: 3,442).
 
 Scan chains by clock leaf
 -------------------------

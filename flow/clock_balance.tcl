@@ -12,8 +12,9 @@
 #     input net and it is removed); a head clock gate, or a buffer that drives a cluster, is moved up to the
 #     input net of the buffer that drives it;
 #   - too early: a buffer is put in front of the head.
-# A group that has been given a buffer is not pulled earlier again. The rounds end when no group can be
-# moved, or after the last round. The clock tree stage does not pull: a gate's only way up is past its tap.
+# A group that has been given a buffer is not pulled earlier again, and no group is pulled twice. The rounds
+# end when no group can be moved, or after the last round. The registers behind each head buffer of the
+# ungated registers form a group of their own.
 
 namespace eval clock_balance {
   variable delay_master BUFx4_ASAP7_75t_L
@@ -70,6 +71,7 @@ namespace eval clock_balance {
         set inst [$driver getInst]
         if {![is_tree_cell $inst]} break
         if {$group eq "root" && [string match ICG* [[$inst getMaster] getName]]} { set group [$inst getName] }
+        if {$group eq "root" && [string match clkhead_* [$inst getName]]} { set group [$inst getName] }
         set net [[clock_input $inst] getNet]
       }
       foreach net $path {
@@ -161,9 +163,36 @@ namespace eval clock_balance {
     return 1
   }
 
+  # A late group that may not be pulled gets its leaf buffers one size up, a step of a few picoseconds.
+  variable leaf_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  variable upsized 0
+
+  proc speed_up {head} {
+    variable leaf_sizes
+    variable upsized
+    set changed 0
+    set nets [list [[$head getFirstOutput] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $leaf_sizes $master]
+        if {$index < 0} continue
+        lappend nets [[$inst getFirstOutput] getNet]
+        if {$index == [llength $leaf_sizes] - 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $index+1]]
+        incr upsized
+        set changed 1
+      }
+    }
+    return $changed
+  }
+
   # Moves the groups of one clock toward the mean arrival of its registers. Returns the report lines.
-  # With pull 0 a late group is left as it is, and an early group gets a small buffer for a deficit of up to
-  # small_step_ps and the delay buffer for more.
+  # An early group gets a small buffer for a deficit of up to small_step_ps and the delay buffer for more. A
+  # late group is pulled once at most, and never with pull 0.
   variable small_master BUFx2_ASAP7_75t_L
   variable small_step_ps 22
 
@@ -183,6 +212,7 @@ namespace eval clock_balance {
     set lines {}
     set target ""
     set pushed {}
+    set pulled {}
     for {set round 0} {$round <= $rounds} {incr round} {
       estimate_parasitics -placement
       lassign [tree [arrivals $clock]] groups times
@@ -190,7 +220,7 @@ namespace eval clock_balance {
       dict for {key values} $times {
         if {[string match group:* $key]} { lappend all {*}$values }
       }
-      if {$target eq ""} { set target [mean $all] }
+      set target [mean $all]
       set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
       set worst 0.0
       set changes 0
@@ -200,17 +230,22 @@ namespace eval clock_balance {
         if {$round == $rounds || abs($offset) <= $tolerance} continue
         # A group that has been given a buffer is not pulled earlier again, so the rounds cannot swing it
         # back and forth: pulls are coarse (a level of the tree), buffers fine.
-        if {$offset > 0 && ([dict exists $pushed $group] || !$pull)} continue
+        if {$offset > 0 && !$pull && ![dict exists $pushed $group]} {
+          foreach inst $members { incr changes [speed_up $inst] }
+          continue
+        }
+        if {$offset > 0 && ([dict exists $pushed $group] || [dict exists $pulled $group] || !$pull)} continue
         set early 0
         foreach pattern $early_groups {
           if {[string match $pattern $group]} { set early 1 }
         }
-        if {!$pull && $early && $offset >= -$early_limit_ps} continue
+        if {$early && $offset < 0 && $offset >= -$early_limit_ps} continue
+        if {$offset > 0} { dict set pulled $group 1 }
         if {$offset < 0} { dict set pushed $group 1 }
         foreach inst $members {
           if {$offset > 0} {
             incr changes [pull_earlier $inst]
-          } elseif {!$pull && -$offset <= $small_step_ps} {
+          } elseif {-$offset <= $small_step_ps} {
             insert_before $inst $small_master
             incr changes
           } else {
@@ -225,7 +260,8 @@ namespace eval clock_balance {
       lappend lines $line
       if {$changes == 0} break
     }
-    lappend lines "balance $clock inserted $inserted bypassed $bypassed moved $moved"
+    variable upsized
+    lappend lines "balance $clock inserted $inserted bypassed $bypassed moved $moved leaves_upsized $upsized"
     return $lines
   }
 

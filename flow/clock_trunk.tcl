@@ -2,14 +2,16 @@
 # Sourced by the clock tree stage once the bank clock pins are off the tree. The core is cut into regions on a
 # grid of four columns by two rows. Each clock gate of clk is cloned so that every region in which it has
 # enough registers gets a gate of its own, at the centre of those registers, and the ungated registers of a
-# region get a head buffer at their centre. The trunk runs from a root buffer at the clk pin, in the middle of
-# the north edge, to a buffer at the centre of each half and on to a tap at the centre of each region, which
-# drives the region's gates and head buffer. The tree builder then works only below the gates and the heads.
+# region get a head buffer at their centre. The trunk runs from two root buffers at the clk pin, in the middle
+# of the north edge, one for each half, to two buffers at the centre of the half, one for each row of regions,
+# and on to a tap at the centre of the gates and heads of each region, which drives them. Gates and heads
+# drive leaf buffers, or their registers directly.
 
 namespace eval clock_trunk {
   variable columns 4
   variable rows 2
   variable smallest_group 24            ;# registers that a clone must serve
+  variable largest_group 80             ;# registers on one clone, four leaves
   variable trunk_master BUFx24_ASAP7_75t_SL
   variable tap_master BUFx24_ASAP7_75t_SL
   variable gate_master ICGx5_ASAP7_75t_L
@@ -36,15 +38,6 @@ namespace eval clock_trunk {
     set column [expr {max(0, min($columns - 1, $column))}]
     set row [expr {max(0, min($rows - 1, $row))}]
     return [list $column $row]
-  }
-
-  proc region_centre {column row} {
-    variable columns
-    variable rows
-    set core [[ord::get_db_block] getCoreArea]
-    set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / double($columns)}]
-    set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / double($rows)}]
-    return [list [expr {round($x)}] [expr {round($y)}]]
   }
 
   proc centre_of {insts} {
@@ -119,6 +112,21 @@ namespace eval clock_trunk {
     return $parts
   }
 
+  # Splits every part with more than largest_group pins, so that no gate or head drives more than four
+  # leaves and the gates' own delays stay close.
+  proc split_large {parts} {
+    variable largest_group
+    set found {}
+    dict for {key pins} $parts {
+      set index 0
+      foreach part [bisect $pins $largest_group] {
+        dict set found [concat $key $index] $part
+        incr index
+      }
+    }
+    return $found
+  }
+
   proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -133,10 +141,9 @@ namespace eval clock_trunk {
     return $found
   }
 
-  # Splits pins in two along the longer side of their box until each part has at most leaf_size pins.
-  proc bisect {pins} {
-    variable leaf_size
-    if {[llength $pins] <= $leaf_size} { return [list $pins] }
+  # Splits pins in two along the longer side of their box until each part has at most limit pins.
+  proc bisect {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
     set points {}
     foreach pin $pins {
       lassign [[$pin getInst] getLocation] x y
@@ -147,7 +154,7 @@ namespace eval clock_trunk {
     set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
     set middle [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 $middle-1]] [bisect [lrange $sorted $middle end]]]
+    return [concat [bisect [lrange $sorted 0 $middle-1] $limit] [bisect [lrange $sorted $middle end] $limit]]
   }
 
   # Leaf buffers below a gate or head: none for a small group, else one at the centre of each part.
@@ -158,7 +165,7 @@ namespace eval clock_trunk {
     set pins [loads $net]
     if {[llength $pins] <= $leaf_size} return
     set index 0
-    foreach part [bisect $pins] {
+    foreach part [bisect $pins $leaf_size] {
       set leaf [buffer [$net getName]_leaf_$index $leaf_master $net [centre_of [insts_of $part]]]
       set leaf_net [[$leaf findITerm Y] getNet]
       foreach pin $part {
@@ -200,7 +207,7 @@ namespace eval clock_trunk {
       set master [[ord::get_db] findMaster $gate_master]
       $inst swapMaster $master
       set output [[$inst findITerm GCLK] getNet]
-      set parts [merge_small [by_region [loads $output]]]
+      set parts [split_large [merge_small [by_region [loads $output]]]]
       set sizes {}
       dict for {key pins} $parts { lappend sizes [list [llength $pins] $key] }
       set index 0
@@ -241,9 +248,8 @@ namespace eval clock_trunk {
     }
 
     # HEADS OF THE UNGATED REGISTERS
-    dict for {key pins} [merge_small [by_region $ungated]] {
-      lassign $key column row
-      set head [buffer clkhead_${column}_${row} $head_master $root_net [centre_of [insts_of $pins]]]
+    dict for {key pins} [split_large [merge_small [by_region $ungated]]] {
+      set head [buffer clkhead_[join $key _] $head_master $root_net [centre_of [insts_of $pins]]]
       set head_net [[$head findITerm Y] getNet]
       foreach pin $pins {
         $pin disconnect
@@ -263,34 +269,40 @@ namespace eval clock_trunk {
     set core [$block getCoreArea]
     set root_x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
     set root_y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
-    set root [buffer clktrunk_root $trunk_master $root_net [list $root_x $root_y]]
     set centre_y [expr {round([$core yMin] + [$core dy] / 2.0)}]
     foreach half {0 1} {
+      set root [buffer clktrunk_root_$half $trunk_master $root_net [list $root_x $root_y]]
       set x [expr {round([$core xMin] + (2 * $half + 1) * [$core dx] / 4.0)}]
-      set half_buffer [buffer clktrunk_half_$half $trunk_master [[$root findITerm Y] getNet] [list $x $centre_y]]
-      if {[dict exists $half_sinks $half]} {
-        set sinks [dict get $half_sinks $half]
-        set input_tap [buffer clktrunk_input_$half $tap_master [[$half_buffer findITerm Y] getNet] \
-          [centre_of [insts_of $sinks]]]
-        foreach sink $sinks {
-          $sink disconnect
-          $sink connect [[$input_tap findITerm Y] getNet]
+      foreach row {0 1} {
+        set half_buffer [buffer clktrunk_half_${half}_$row $trunk_master [[$root findITerm Y] getNet] \
+          [list $x $centre_y]]
+        if {$row == 0 && [dict exists $half_sinks $half]} {
+          set sinks [dict get $half_sinks $half]
+          set input_tap [buffer clktrunk_input_$half $tap_master [[$half_buffer findITerm Y] getNet] \
+            [centre_of [insts_of $sinks]]]
+          foreach sink $sinks {
+            $sink disconnect
+            $sink connect [[$input_tap findITerm Y] getNet]
+          }
         }
-      }
-      foreach {column row} [list [expr {2 * $half}] 0 [expr {2 * $half + 1}] 0 [expr {2 * $half}] 1 [expr {2 * $half + 1}] 1] {
-        if {![dict exists $region_sinks [list $column $row]]} continue
-        set tap [buffer clktrunk_tap_${column}_${row} $tap_master [[$half_buffer findITerm Y] getNet] \
-          [region_centre $column $row]]
-        set tap_net [[$tap findITerm Y] getNet]
-        foreach sink [dict get $region_sinks [list $column $row]] {
-          $sink disconnect
-          $sink connect $tap_net
+        foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+          if {![dict exists $region_sinks [list $column $row]]} continue
+          set sinks [dict get $region_sinks [list $column $row]]
+          set tap [buffer clktrunk_tap_${column}_${row} $tap_master [[$half_buffer findITerm Y] getNet] \
+            [centre_of [insts_of $sinks]]]
+          set tap_net [[$tap findITerm Y] getNet]
+          foreach sink $sinks {
+            $sink disconnect
+            $sink connect $tap_net
+          }
         }
       }
     }
-    # Trunk wires are routed at twice the width and spacing, which halves their resistance per micron. The
-    # placement estimate still counts them at M5's, so the tree reads later there than once extracted.
-    create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+
+    # Trunk wires are routed at three times the width and twice the spacing, which cuts their resistance per
+    # micron to a third. The placement estimate still counts them at M5's, so the tree reads later there than
+    # once extracted.
+    create_ndr -name clock_trunk -width {M4:M7 *3} -spacing {M4:M7 *2}
     foreach inst [$block getInsts] {
       if {[string match clktrunk_* [$inst getName]]} {
         assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]

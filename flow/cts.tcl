@@ -163,11 +163,13 @@ proc report_tree {stage summary} {
 report_tree tree $summary
 
 # GROUP BALANCE
-# The groups behind the clock gates and the ungated group are brought to the mean arrival of clk, within
-# 8 ps, and the buffers that this adds are legalized. The SDC is read again, since the mean moves.
+# The groups behind the clock gates and the head buffers are brought to within 13 ps of the mean arrival of
+# clk, a little under the balance buffer's own step, and the buffers that this adds are legalized. A late
+# group stays as it is: pulling a gate up past its tap moved it 40 to 70 ps and the rounds did not settle
+# (run 16, trial t8). The SDC is read again, since the mean moves.
 source flow/clock_balance.tcl
 set channel [open $summary a]
-puts $channel [join [clock_balance::run clk 8 4 0] "\n"]
+puts $channel [join [clock_balance::run clk 13 4 0] "\n"]
 close $channel
 clock_balance::report_groups clk
 detailed_placement

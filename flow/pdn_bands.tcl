@@ -1,8 +1,7 @@
 # GRID BY BAND
 # Sourced by the grid stage after pdngen. The generated grid has one pitch everywhere. Here every other M6 pair
-# is taken out over the bank band and every other M5 pair over each tile bank, with the vias that joined them,
-# and each accumulator bank gets M7 pairs between the grid's own, joined to M6 and M8. M8 and M9, the block's
-# pins, stay as pdngen drew them.
+# is taken out over the bank band, with the vias that joined it, and each accumulator bank gets an M7 pair
+# between the grid's own, joined to M6 and M8. M8 and M9, the block's pins, stay as pdngen drew them.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -106,38 +105,17 @@ foreach name {VDD VSS} {
   set net [$block findNet $name]
 
   # M6 ACROSS THE BANK BAND
+  # The pairs at 23.6 and 34.4 um go, and those at 18.2, 29.0 and 39.8 um stay: a bank's M5 straps then reach
+  # an M6 pair within 5.4 um of either end. Keeping the other phase left 8 um of M5 to the bank's edge.
   set first [tcl::mathfunc::min {*}[lmap box [straps $net M6] {$box yMin}]]
   foreach box [straps $net M6] {
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$centre < $bank_low || $centre > $bank_high || [pair_index $box $first $pitch] % 2 == 0} continue
+    if {$centre < $bank_low || $centre > $bank_high || [pair_index $box $first $pitch] % 2 == 1} continue
     incr removed_vias [cut_strap $net $box [$core xMin] [$core xMax] $m6_vias]
     incr removed_straps
   }
 }
 
-# M5 OVER THE TILE BANKS
-# Each tile bank draws 3 mW against an accumulator bank's 4 mW on about half the width of rows, so its straps
-# go from 1.08 to 2.16 um, which leaves M5 tracks over the bank for the signals that cross it.
-set m5_vias {VIA45_* via5_6_*}
-set macro_pitch [um 1.08]
-foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  foreach bank $tile_boxes {
-    set over {}
-    foreach box [straps $net M5] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$x < [$bank xMin] || $x > [$bank xMax] || [$box yMin] > [$bank yMax] || [$box yMax] < [$bank yMin]} continue
-      lappend over $box
-    }
-    if {![llength $over]} { error "grid bands: no M5 straps over a tile bank" }
-    set first [tcl::mathfunc::min {*}[lmap box $over {$box xMin}]]
-    foreach box $over {
-      if {[pair_index $box $first $macro_pitch] % 2 == 0} continue
-      incr removed_vias [cut_strap $net $box [$box yMin] [$box yMax] $m5_vias]
-      incr removed_straps
-    }
-  }
-}
 puts "grid bands: $removed_straps straps cut, $removed_vias vias removed"
 
 # M7 OVER THE ACCUMULATOR BANKS
