@@ -299,10 +299,11 @@ namespace eval clock_trunk {
       }
     }
 
-    # Trunk wires are routed at three times the width and twice the spacing, which cuts their resistance per
-    # micron to a third. The placement estimate still counts them at M5's, so the tree reads later there than
-    # once extracted.
-    create_ndr -name clock_trunk -width {M4:M7 *3} -spacing {M4:M7 *2}
+    # Trunk wires are routed at three times the width on M6 and M7 and twice the spacing, which cuts their
+    # resistance per micron there to a third. M4 and M5 keep their width: wider wires there break the kit's
+    # rectangles-only rule where they bend (39 markers that the router could not clear in run 16). The placement
+    # estimate still counts every clock wire at M5's, so the tree reads later there than once extracted.
+    create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M4:M7 *2}
     foreach inst [$block getInsts] {
       if {[string match clktrunk_* [$inst getName]]} {
         assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
