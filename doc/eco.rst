@@ -1,14 +1,17 @@
-Release 1.1 ECO
-===============
+ECO flow
+========
 
-Release 1.1 adds one function to release 1.0: a register-port write to ERR_OP, ERR_TAG or ERR_REPEAT
-clears that count (see Registers in the specification). We make it as a functional ECO on release 1.0's
-final routed database, so that no cell or wire of release 1.0 moves unless the change needs it.
+A change to the released block is made as an ECO on its final routed database, so that no cell or wire
+moves unless the change needs it. The RTL and bench changes are patches in eco/. ``make eco-source``
+applies them to a copy in build/eco/src, and the ECO stages of flow/eco.mk take the final database of
+the stages above to the changed one. Release 1.2 carries no patch: release 1.1's two patches are folded
+into rtl/, model/ and tb/, and the stages wait for the next change, which starts from release 1.2's
+database and can use its spare cells (below).
 
-Release 1.0 stays as it was signed off. Its RTL, bench and scripts are the repository's rtl/, model/, tb/
-and flow/, and ``make final`` rebuilds its database. Release 1.1's RTL and bench changes are patches in
-eco/. ``make eco-source`` applies them to a copy in build/eco/src, and the ECO stages of flow/eco.mk take
-release 1.0's database to release 1.1's.
+The stages were written for release 1.1, which adds one function to release 1.0: a register-port write
+to ERR_OP, ERR_TAG or ERR_REPEAT clears that count (see Registers in the specification). This document
+keeps the record of how that ECO was made. Release 1.1's own patches, frozen table and sign-off
+configuration are in its commit (3fac1ae), which ``make release-1.1`` rebuilds.
 
 Stages
 ------
@@ -168,19 +171,20 @@ scripts.
 Sign-off
 --------
 
-signoff/tmu.toml judges release 1.1. Its [frozen] table, in signoff/tmu.frozen.toml, starts from release
-1.0's final database and keeps ports, pins, pin order, outline, placement and clock tree. Its exceptions
-are the ten added registers, which are new sinks of the clock tree, and the gates that the patch swept.
-``make eco-frozen`` writes the table from the patch stage's reports, and ``make signoff`` fails when the
-committed table differs from them. signoff/tmu_1_0.toml judges release 1.0 on its own
-(``make signoff-1.0``).
+In release 1.1, signoff/tmu.toml judged the ECO. Its [frozen] table, in signoff/tmu.frozen.toml, started
+from release 1.0's final database and kept ports, pins, pin order, outline, placement and clock tree. Its
+exceptions were the ten added registers, which are new sinks of the clock tree, and the gates that the
+patch swept. ``make eco-frozen`` writes such a table from the patch stage's reports. The next ECO needs a
+sign-off configuration of its own with the same limits and such a table, starting from release 1.2's
+final database. Sign-off's frozen check of release 1.1 counted 943 nets whose wiring differs, against the
+routing stage's 813; the next ECO's report should list the nets of that difference.
 
 Spare cells
 -----------
 
 Release 1.2 is a new layout of the block that carries spare cells, so that a later change can be made in
-the metal layers only. flow/spares.tcl is written to be sourced at the end of the global placement stage,
-after ``global_placement``. It adds 38 groups of spare cells to the placed database, and the detailed
+the metal layers only. flow/spares.tcl is sourced at the end of the global placement stage, after
+``global_placement``. It adds 38 groups of spare cells to the placed database, and the detailed
 placement of the next stages legalizes them with every other cell.
 
 Groups

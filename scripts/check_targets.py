@@ -19,7 +19,10 @@ CLOCKS = ("clk", "cfg_clk")
 HOLD_DATABASES = ("9_cts", "10_groute", "11_droute", "11_eco", "13_final")
 HOLD_CLASSES = ("port_input", "load_input_row", "bank_input", "operand", "scan_link", "other")
 CONGESTION_HEADER = ["x0", "y0", "x1", "y1", "value (%)"]
-USAGE = "usage: check_targets.py TARGET_REPORTS BACKEND_REPORTS"
+USAGE = "usage: check_targets.py TARGET_REPORTS BACKEND_REPORTS [PENDING]"
+# A missed target stands open, and does not fail the check, while the pending list names it in a row whose key
+# has no colon (the sign-off command's own rows have one). A row whose target passes fails the check.
+PENDING = "tb/pending"
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 KEY_VALUE = re.compile(rf"^(\S+) ({NUMBER})$")
@@ -159,10 +162,25 @@ def read_groute(folder):
     }
 
 
+def read_pending(path):
+    pending = {}
+    for number, line in enumerate(read_lines(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key = line.split()[0]
+        if ":" in key or key == "*":
+            continue
+        if len(line.split(None, 1)) < 2:
+            raise InputError(f"{path}:{number}: a pending row needs a reason: {line!r}")
+        pending[key] = line.split(None, 1)[1].strip()
+    return pending
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(USAGE)
-    targets_folder, backend_folder = sys.argv[1:]
+    targets_folder, backend_folder = sys.argv[1:3]
+    pending_path = sys.argv[3] if len(sys.argv) == 4 else PENDING
     errors = []
 
     def source(reader, *arguments):
@@ -175,6 +193,9 @@ def main():
     clock = source(read_clock, os.path.join(targets_folder, "clock.txt"))
     hold = source(read_hold, targets_folder)
     groute = source(read_groute, backend_folder)
+    pending = source(read_pending, pending_path) if os.path.exists(pending_path) else {}
+    if pending is None:
+        pending = {}
     measured = dict.fromkeys(["clk_mean_arrival_ps", "clk_levels"] + [f"{name}_group_distance_ps" for name in CLOCKS]
                              + ["hold_cells", "hold_cells_elsewhere", "gr_overflow_gcells", "gr_full_gcells",
                                 "gr_hot_gcells"])
@@ -226,17 +247,33 @@ def main():
     }
     limits.update({f"{name}_group_distance_ps": GROUP_DISTANCE_LIMIT_PS for name in CLOCKS})
     failed = []
+    open_items = []
     print(f"{'target':28s} {'limit':>8s} {'measured':>9s}  result")
     for name, value in measured.items():
         passed = value is not None and value <= limits[name]
-        if not passed:
+        result = "pass"
+        if not passed and value is not None and name in pending:
+            open_items.append(name)
+            result = "open (pending)"
+        elif not passed:
             failed.append(name)
+            result = "FAIL"
+        elif name in pending:
+            failed.append(name)
+            result = "FAIL (passes, but a pending row names it)"
         shape = "{:.1f}" if name.endswith("_ps") else "{:.0f}"
         shown = "missing" if value is None else shape.format(value)
-        print(f"{name:28s} {shape.format(limits[name]):>8s} {shown:>9s}  {'pass' if passed else 'FAIL'}")
-    if failed:
-        print("TARGETS FAIL: " + " ".join(failed))
+        print(f"{name:28s} {shape.format(limits[name]):>8s} {shown:>9s}  {result}")
+    for name in pending:
+        if name not in measured:
+            failed.append(name)
+            print(f"pending row {name} names no target")
+    if failed or errors:
+        print("TARGETS FAIL: " + " ".join(failed + (["unreadable input"] if errors else [])))
         sys.exit(1)
+    if open_items:
+        print("TARGETS OPEN: " + " ".join(open_items))
+        return
     print("TARGETS PASS")
 
 
