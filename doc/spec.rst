@@ -982,8 +982,10 @@ head drives more than four leaves, which keeps their own delays close.
 The load port's input gates hang on a tap of their own in each half, beside them and
 driven by the half's south buffer, so that the input flops are clocked early (see below).
 
-The root, half and tap nets are routed at three times the default width and twice the
-spacing on M4 to M7, which cuts their resistance per micron to a third. The tree builder
+The root, half and tap nets are routed at twice the default spacing on M4 to M7 and at three
+times the default width on M6 and M7, which cuts their resistance per micron there to a third.
+M4 and M5 keep the default width: wider wires there broke the kit's rectangles-only rule where
+they bend, and the detailed router could not clear those markers (run 16). The tree builder
 builds only ``cfg_clk``, whose registers sit beside its pin on the east edge.
 
 The banks' clock pins are hung on the register tree, next to the flops that drive their

@@ -39,13 +39,30 @@ proc behind_clock_gate {name} {
   }
   return [expr {[gated $inst] || [gated [driver_through_buffers $net]]}]
 }
+proc spare_clock_tied {name} {
+  set inst [[ord::get_db_block] findInst [lindex [split $name /] 0]]
+  if {$inst eq "NULL"} { return 0 }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set skipped 0
+set spares 0
 foreach line [split $report "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning:*" $name]} continue
   set pins [get_pins -quiet $name]
   if {[llength $pins] == 0} { set pins [get_ports -quiet $name] }
   if {[llength $pins] == 1 && [get_property $pins slack_max] < 1e20} continue
+  # The spare flops' clock pins are tied low until an ECO takes one (spec, Spare cells), so their clock pins
+  # are unclocked on purpose. Only a spare flop's clock pin is skipped, and the count is printed.
+  if {[llength $pins] == 1 && [string match spare_*/CLK $name] && [spare_clock_tied $name]} {
+    incr spares
+    continue
+  }
   if {$::env(MODE) eq "shift" && [behind_clock_gate $name]} {
     incr skipped
     continue
@@ -55,6 +72,7 @@ foreach line [split $report "\n"] {
 }
 
 if {$skipped} { puts "note: $skipped endpoints behind clock gates left to signoff in shift mode" }
+if {$spares} { puts "note: $spares spare flop clock pins tied low, not clocked until an ECO takes them" }
 
 # MACROS
 set core [$block getCoreArea]

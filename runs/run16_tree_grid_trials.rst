@@ -95,3 +95,14 @@ in 6 minutes 31 seconds. Both netlists equal run 13's, line for line apart from 
 path attributes. Release 1.2's own synthesis of the folded RTL equals run 13's patched
 synthesis in the same way. The rest of that command (the release 1.0 flow, the ECO and the
 sign-off) was not run.
+
+Release flow at 597af81
+-----------------------
+
+After the trials, the release flow of 597af81 (trunk, clones, own leaves, delay cells for hold,
+the grid of g2 with the bank band's pairs, spares) ran on the same placement at 8 threads from
+the tree stage on: 1,296 hold cells after the tree, 95 full gcells and 1,896 above 90% at
+global route, and setup -14.9 ps after global-route repair. Detailed routing stopped converging at
+39 markers, all of the kit's rectangles-only rule, on trunk wires that the non-default rule had
+widened twice on M4 and M5, and stayed there from iteration 17 to 25; the run was stopped there.
+42326ab widens only M6 and M7.
