@@ -202,7 +202,8 @@ row and completion exactly once) are active in all bench runs.
        halving the trunk's resistance takes only 24 ps off, so the plan's 200 ps is not met.
      - serious
      - Two root buffers (one a half) and two half buffers (one a row of regions), so no trunk
-       buffer drives more than two taps and 115 um; trunk nets at three times the width.
+       buffer drives more than two taps and 115 um; trunk nets at three times the width on M6
+       and M7 (wider M4 and M5 left markers that the router could not clear, run 16).
      - run 16 trial t8 (estimate) and run 18's clock report (extracted)
    * - P2
      - Hold cells: the tree's repair alone put in 2,127 (limit 1,850 in all), 1,534 of them on
@@ -258,8 +259,9 @@ row and completion exactly once) are active in all bench runs.
      - The balance's BUFx2 step is 25.6 to 31.9 ps at SS, used for deficits of 8 to 22 ps, so
        a pushed group overshoots; the worst group was +17 ps against the pre-balance mean.
      - minor
-     - Only deficits above 13 ps are pushed, and a late group may be pulled once, past its
-       tap.
+     - Only deficits above 13 ps are pushed. A late group's leaf buffers are sized up instead of
+       moving its gate: pulling a gate past its tap moved it 40 to 70 ps and the rounds did not
+       settle (run 16, trial t8).
      - run 16 trial t8; run 18's clock report
    * - P10
      - Congestion from the grid change not shown: 555 of release 1.1's 564 full gcells and

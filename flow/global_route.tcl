@@ -55,7 +55,12 @@ if {[catch {
   set hot 0
   set full 0
   while {[gets $channel line] >= 0} {
-    set usage [lindex [split $line ,] 4]
+    lassign [split $line ,] x0 y0 x1 y1 usage
+    # flow/pdn_bands.tcl centres the straps that it adds over the accumulator banks on gcell boundaries of
+    # 0.57 um, from the origin.
+    if {$gcells == 0 && (abs($x1 - $x0 - 0.57) > 0.005 || abs($x0 - round($x0 / 0.57) * 0.57) > 0.005)} {
+      error "global route's gcells are no longer 0.57 um from the origin ($line): see flow/pdn_bands.tcl"
+    }
     incr gcells
     if {$usage >= 90} { incr hot }
     if {$usage >= 100} { incr full }

@@ -119,8 +119,22 @@ foreach name {VDD VSS} {
 puts "grid bands: $removed_straps straps cut, $removed_vias vias removed"
 
 # M7 OVER THE ACCUMULATOR BANKS
-# A new pair stands halfway between two of the grid's own (10.8 um), with the grid's M7 width, spacing and
-# vias.
+# A new pair stands about halfway between two of the grid's own (10.8 um), with the grid's M7 width and vias.
+# Over a bank M7 is the only vertical layer with free tracks, and a strap (0.544 um) that lies inside one gcell
+# column (0.57 um) leaves that column no track: as a pair beside each other (run 18), they left 30 full gcells over
+# accumulator bank 0. So each strap is centred on a gcell boundary, the VSS strap on the one nearest the halfway
+# point and the VDD strap two gcells further east, where each takes half of two columns (run 18's tree with the
+# straps so moved: 65 full gcells at global route against 121). The global route stage checks the gcell size.
+set gcell [um 0.57]
+set centres {}
+foreach name {VSS VDD} {
+  dict set centres $name [lsort -integer [lmap box [straps [$block findNet $name] M7] {
+    expr {([$box xMin] + [$box xMax]) / 2}
+  }]]
+}
+# The grid's VDD strap stands this far east of its pair's VSS strap.
+set pair_offset [expr {[lindex [dict get $centres VDD] 0] - [lindex [dict get $centres VSS] 0]}]
+if {$pair_offset <= 0 || $pair_offset > [um 2.7]} { error "grid bands: M7 pairs not found as VSS then VDD" }
 set added 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -142,8 +156,15 @@ foreach name {VDD VSS} {
     set high [expr {[$bank yMax] + [um 1.0]}]
     foreach box $existing {
       foreach step {2} {
-        set x0 [expr {[$box xMin] + $step * [um 2.7]}]
-        set x1 [expr {[$box xMax] + $step * [um 2.7]}]
+        set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+        set halfway [expr {([$box xMin] + [$box xMax]) / 2 + $step * [um 2.7]}]
+        if {$name eq "VSS"} {
+          set centre [expr {round($halfway / double($gcell)) * $gcell}]
+        } else {
+          set centre [expr {round(($halfway - $pair_offset) / double($gcell)) * $gcell + 2 * $gcell}]
+        }
+        set x0 [expr {$centre - $half_width}]
+        set x1 [expr {$centre + $half_width}]
         if {$x1 < [$bank xMin] - [um 1.0] || $x0 > [$bank xMax] + [um 1.0]} continue
         odb::dbSBox_create $swire $layer $x0 $low $x1 $high STRIPE
         incr added
