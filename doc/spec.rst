@@ -851,8 +851,9 @@ abstract do not change:
 =========================================  ==============================================
 band                                       change
 =========================================  ==============================================
-accumulator banks                          one more M7 pair over each bank, halfway
-                                           between the grid's own, joined to M6 and M8
+accumulator banks                          one more M7 pair over each bank, about halfway
+                                           between the grid's own, each strap centred on a
+                                           gcell boundary, joined to M6 and M8
 bank band, y 14 to 47 um                   M6 at 10.8 um: the pairs at 23.9 and 34.7 um
                                            are taken out
 elsewhere                                  as before
@@ -880,7 +881,13 @@ gain.
 Over a bank only M6 and M7 run across and M5 along, so a gcell row that an M6 pair covers
 whole has no horizontal track left. The M6 straps start 0.27 um higher than in release 1.1,
 so that each pair kept over a tile bank straddles two gcell rows. With the other phase the
-global route of the trial's tree had 587 full gcells, and with this one 95.
+global route of a trial tree had 587 full gcells (run 16, g3). The same holds for M7 over the
+accumulator banks: an M7 strap is 0.544 um wide and a gcell 0.57 um, so a strap that lies
+inside one gcell column leaves it no vertical track, and run 18's pair beside each other over
+accumulator bank 0 made 30 full gcells there. Each added strap is therefore centred on a gcell
+boundary, the VDD strap two gcells east of the VSS strap; on run 18's tree that took the full
+gcells at global route from 121 to 65, and the global route stage fails if the gcells are no
+longer 0.57 um from the origin.
 
 Routing and antennas
 --------------------

@@ -97,6 +97,39 @@ proc pair_index {box first pitch} {
   return [expr {int(floor(($centre - $first) / double($pitch) + 0.25))}]
 }
 
+# The x ranges of the tile banks with their 1 um halo, west to east.
+set bank_ranges [lsort -integer -index 0 [lmap box $tile_boxes {
+  list [expr {[$box xMin] - [um 1.0]}] [expr {[$box xMax] + [um 1.0]}]
+}]]
+
+# Takes out the parts of a strap inside each range, west to east or south to north. Returns the number of vias
+# removed.
+proc cut_strap_ranges {net box ranges patterns} {
+  set removed 0
+  set upright [expr {[$box getDY] > [$box getDX]}]
+  set swire [$box getSWire]
+  set layer [$box getTechLayer]
+  # The box itself is destroyed by the first cut, so its side is kept here.
+  set side [expr {$upright ? [$box xMin] : [$box yMin]}]
+  foreach range $ranges {
+    lassign $range low high
+    # The piece of the strap that holds this range, after the earlier cuts.
+    set piece ""
+    foreach candidate [$swire getWires] {
+      if {[$candidate isVia] || [$candidate getTechLayer] ne $layer} continue
+      if {$upright} {
+        if {[$candidate xMin] != $side || [$candidate yMax] <= $low || [$candidate yMin] >= $high} continue
+      } else {
+        if {[$candidate yMin] != $side || [$candidate xMax] <= $low || [$candidate xMin] >= $high} continue
+      }
+      set piece $candidate
+    }
+    if {$piece eq ""} continue
+    incr removed [cut_strap $net $piece $low $high $patterns]
+  }
+  return $removed
+}
+
 set m6_vias {via5_6_* via6_7_*}
 set pitch [um 5.4]
 set removed_straps 0
@@ -104,14 +137,17 @@ set removed_vias 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
 
-  # M6 ACROSS THE BANK BAND
-  # The pairs at 23.6 and 34.4 um go, and those at 18.2, 29.0 and 39.8 um stay: a bank's M5 straps then reach
-  # an M6 pair within 5.4 um of either end. Keeping the other phase left 8 um of M5 to the bank's edge.
+  # M6 OVER THE TILE BANKS
+  # The pairs at 23.6 and 34.4 um go over the tile banks, and those at 18.2, 29.0 and 39.8 um stay: a bank's
+  # M5 straps then reach an M6 pair within 5.4 um of either end. Keeping the other phase left 8 um of M5 to the
+  # bank's edge. Between the banks, where the cells and the clock taps stand, the pairs stay: cut across the
+  # whole band (run 18), they left the taps there 5 um of M5 from an M6 strap, and the drop under two taps
+  # reached 14.4 mV on VDD and 16.1 mV on VSS, over the 14 mV limit.
   set first [tcl::mathfunc::min {*}[lmap box [straps $net M6] {$box yMin}]]
   foreach box [straps $net M6] {
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$centre < $bank_low || $centre > $bank_high || [pair_index $box $first $pitch] % 2 == 1} continue
-    incr removed_vias [cut_strap $net $box [$core xMin] [$core xMax] $m6_vias]
+    incr removed_vias [cut_strap_ranges $net $box $bank_ranges $m6_vias]
     incr removed_straps
   }
 }
