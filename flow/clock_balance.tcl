@@ -164,7 +164,7 @@ namespace eval clock_balance {
   }
 
   # A late group that may not be pulled gets its leaf buffers one size up, a step of a few picoseconds.
-  variable leaf_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  variable leaf_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   variable upsized 0
 
   proc speed_up {head} {

@@ -16,7 +16,9 @@ namespace eval clock_trunk {
   variable tap_master BUFx24_ASAP7_75t_SL
   variable gate_master ICGx5_ASAP7_75t_L
   variable head_master BUFx16f_ASAP7_75t_L
-  variable leaf_master BUFx12_ASAP7_75t_SL
+  # Leaves are LVT: at TT a BUFx12's internal power is 20% below SLVT's, and the leaves and trunk drew 2.5 mW of
+  # run 18's 102.47 mW, 0.5 mW over the power goal. The trunk and taps, 16 cells, stay SLVT.
+  variable leaf_master BUFx12_ASAP7_75t_L
   variable leaf_size 20                 ;# registers on one leaf buffer, or on a gate without leaves
   variable leaves 0
 

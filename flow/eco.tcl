@@ -298,6 +298,59 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 note hold_vt_swaps $hold_swaps
 
+# POWER BY VT SWAP
+# The power goal in signoff/tmu.toml is 102 mW at TT on the workload. A flop swapped from L to R keeps its
+# footprint and pins, and its clock pin's internal power at TT falls about 3%. A flop's change moves only the
+# paths that it launches (clock to output) and captures (setup time), so every flop with slack to spare on both
+# sides is swapped in one batch: at least power_q_slack ps at its output and power_d_slack ps at its inputs,
+# at SS. Data cells are left alone: a trial on run 18's database that swapped every data cell and flop with
+# 150 ps of slack or more one step slower at once took the worst setup slack from +21.0 to -299.5 ps, since
+# many such cells lie on one path, and data cells with 250 ps or more were only 403. The batch is undone
+# if the worst setup slack at SS falls below power_margin or the worst hold slack at FF falls.
+set power_margin [expr {$setup_margin + 6}]
+set power_q_slack 80
+set power_d_slack 30
+proc worst_slack_of {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+set wns [sta::worst_slack -max -corner slow]
+set hold_wns [sta::worst_slack -min -corner fast]
+set swapped {}
+if {$wns >= $power_margin} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(SDFH.*_ASAP7_75t_)L$} [$master getName] -> stem] || [string match spare_* [$inst getName]]} continue
+    if {[$inst isDoNotTouch]} continue
+    set slower [$db findMaster ${stem}R]
+    if {$slower eq "NULL"} continue
+    set cell [get_cells [$inst getName]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set data {}
+    foreach pin $inputs {
+      if {![sta::is_clock $pin]} { lappend data $pin }
+    }
+    if {[worst_slack_of $outputs] < $power_q_slack || [worst_slack_of $data] < $power_d_slack} continue
+    dict set swapped $inst $master
+  }
+  dict for {inst master} $swapped { $inst swapMaster [$db findMaster [regsub {_L$} [$master getName] _R]] }
+  set new_wns [sta::worst_slack -max -corner slow]
+  set new_hold_wns [sta::worst_slack -min -corner fast]
+  puts [format "eco power: %d flops L to R, slow wns %.1f -> %.1f ps, fast hold wns %.1f -> %.1f ps" \
+    [dict size $swapped] $wns $new_wns $hold_wns $new_hold_wns]
+  if {$new_wns < $power_margin || $new_hold_wns < $hold_wns - 0.01} {
+    dict for {inst master} $swapped { $inst swapMaster $master }
+    puts "eco power batch undone"
+    set swapped {}
+  }
+}
+note power_vt_swaps [dict size $swapped]
+
 # SETUP CELLS AND HOLD BUFFERS
 # On a routed database the setup repair stops with RSZ-0074, or crashes, as soon as it estimates a net with
 # a buffer added or removed, so what remains of setup is left to sizing. Vt swaps are left out here, where
