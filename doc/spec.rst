@@ -924,6 +924,11 @@ reaches them in this order, the cheapest change first:
   on the hold paths below 6 ps at FF. The L, R and SL flavours of a cell share footprint and
   pins, so no cell moves and no wire changes. A hold swap is kept only if no setup path
   through the cell falls below 10 ps at SS.
+- For power, every flop with at least 80 ps of setup slack at its output and 30 ps at its
+  inputs at SS is swapped from L to R in one batch, which is undone if the worst setup slack
+  falls below 14 ps or the worst hold slack falls. A flop's change moves only the paths it
+  launches and captures; data cells are not swapped for power, since many cells with slack
+  to spare lie on one path and their delays add up.
 - Sizing for the remaining setup and hold buffers for the remaining hold, legalized with
   every other cell locked. Only the nets whose pins changed are routed again, and every
   other wire is kept.
@@ -969,7 +974,7 @@ builder runs. The core is cut into eight regions, four columns by two rows, each
      - centre of the registers it serves
      - leaf buffers, or at most 20 registers directly
    * - 5
-     - leaf buffer, BUFx12 (SLVT)
+     - leaf buffer, BUFx12 (LVT)
      - centre of its registers
      - at most 20 registers
 
@@ -984,7 +989,10 @@ takes 92 ps at SS into 15 fF. The ungated registers of a region are grouped the 
 behind head buffers, so that gated and ungated registers see the same number of levels.
 Below a gate or head, the registers are split in two along the longer side of their box
 until no part holds more than 20, and each part gets a leaf buffer at its centre. No gate or
-head drives more than four leaves, which keeps their own delays close.
+head drives more than four leaves, which keeps their own delays close. The leaves are LVT and
+the trunk and taps SLVT: at TT a BUFx12's internal power is 20% below SLVT's, and with SLVT
+leaves the leaves and trunk drew 2.5 mW of run 18's 102.47 mW, against the power goal of
+102 mW.
 
 The load port's input gates hang on a tap of their own in each half, beside them and
 driven by the half's south buffer, so that the input flops are clocked early (see below).
@@ -1040,7 +1048,7 @@ leaves, so the groups arrive up to about 35 ps apart. ``flow/clock_balance.tcl``
 each group's mean arrival at SS with the mean of all ``clk`` registers, recomputed in each
 of four rounds. A group more than 13 ps early gets a buffer in front of its gate or head
 (BUFx2, about 26 ps, for up to 22 ps, else BUFx4), and a group more than 13 ps late gets its
-leaf buffers one size larger (BUFx12 to BUFx16f to BUFx24). Pulling a late gate up past its
+leaf buffers one size larger (BUFx12 to BUFx16f to BUFx24, all LVT). Pulling a late gate up past its
 tap moved it by 40 to 70 ps and the rounds did not settle (trial t8), so gates are never
 moved. The registers of each head buffer are a group of their own, so that the balance of
 one head never moves the registers of another.

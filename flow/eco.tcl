@@ -307,7 +307,9 @@ note hold_vt_swaps $hold_swaps
 # 150 ps of slack or more one step slower at once took the worst setup slack from +21.0 to -299.5 ps, since
 # many such cells lie on one path, and data cells with 250 ps or more were only 403. The batch is undone
 # if the worst setup slack at SS falls below power_margin or the worst hold slack at FF falls.
-set power_margin [expr {$setup_margin + 6}]
+# The margin is 4 ps above the setup margin: run 20's batch of 5,797 flops took the worst setup slack from
+# +17.0 to +15.2 ps and was undone at a margin of 6.
+set power_margin [expr {$setup_margin + 4}]
 set power_q_slack 80
 set power_d_slack 30
 proc worst_slack_of {pins} {
