@@ -320,6 +320,21 @@ proc worst_slack_of {pins} {
   }
   return $worst
 }
+# Pins over their slew limit, as odb pins, from the timer's check.
+proc slew_violators {} {
+  set found {}
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  foreach line [split $report "\n"] {
+    set name [lindex [split [string trim $line]] 0]
+    if {$name eq "" || [string first / $name] < 0} continue
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} continue
+    set iterm [sta::sta_to_db_pin $pins]
+    if {$iterm ne "NULL" && $iterm ne ""} { lappend found $iterm }
+  }
+  return $found
+}
+set slew_before [llength [slew_violators]]
 set wns [sta::worst_slack -max -corner slow]
 set hold_wns [sta::worst_slack -min -corner fast]
 set swapped {}
@@ -341,11 +356,31 @@ if {$wns >= $power_margin} {
     dict set swapped $inst $master
   }
   dict for {inst master} $swapped { $inst swapMaster [$db findMaster [regsub {_L$} [$master getName] _R]] }
+  # An R flop drives its output more weakly: in run 20 three pins behind swapped flops broke the slew limit at
+  # SS (0.372 ns against 0.32). Every swapped flop that drives a net with a slew violation goes back to L.
+  for {set round 1} {$round <= 3} {incr round} {
+    set reverted 0
+    foreach pin [slew_violators] {
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![dict exists $swapped $driver]} continue
+        $driver swapMaster [dict get $swapped $driver]
+        dict unset swapped $driver
+        incr reverted
+      }
+    }
+    puts "eco power: slew round $round, $reverted flops back to L"
+    if {$reverted == 0} break
+  }
   set new_wns [sta::worst_slack -max -corner slow]
   set new_hold_wns [sta::worst_slack -min -corner fast]
   puts [format "eco power: %d flops L to R, slow wns %.1f -> %.1f ps, fast hold wns %.1f -> %.1f ps" \
     [dict size $swapped] $wns $new_wns $hold_wns $new_hold_wns]
-  if {$new_wns < $power_margin || $new_hold_wns < $hold_wns - 0.01} {
+  set slew_after [llength [slew_violators]]
+  puts "eco power: slew violations $slew_before before, $slew_after after"
+  if {$new_wns < $power_margin || $new_hold_wns < $hold_wns - 0.01 || $slew_after > $slew_before} {
     dict for {inst master} $swapped { $inst swapMaster $master }
     puts "eco power batch undone"
     set swapped {}

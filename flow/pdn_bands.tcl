@@ -97,10 +97,11 @@ proc pair_index {box first pitch} {
   return [expr {int(floor(($centre - $first) / double($pitch) + 0.25))}]
 }
 
-# The x ranges of the tile banks with their 1 um halo, west to east.
-set bank_ranges [lsort -integer -index 0 [lmap box $tile_boxes {
-  list [expr {[$box xMin] - [um 1.0]}] [expr {[$box xMax] + [um 1.0]}]
-}]]
+# The x ranges of the tile banks, west to east. The cuts end at the banks' own edges, not at their halo, so that
+# the pieces kept between two banks reach the M7 straps beside the banks: cut over the halo too (run 20), the VSS
+# piece between tile banks 1 and 3 ended 0.4 um short of the VSS M7 strap at either end, and the drop under the
+# clock tap there reached 15.3 mV on VSS against 12.0 mV on VDD, whose piece reached its M7 strap.
+set bank_ranges [lsort -integer -index 0 [lmap box $tile_boxes {list [$box xMin] [$box xMax]}]]
 
 # Takes out the parts of a strap inside each range, west to east or south to north. Returns the number of vias
 # removed.
