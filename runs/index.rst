@@ -162,6 +162,54 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 0
      - 9,035
+   * - 16
+     - 7b67aaf placement; trials of the tree and grid, then 597af81
+     - global route (trials t1 to t10, grids g0 to g3); detailed route of 597af81 stopped at 39
+       markers
+     - -14.9 (597af81, global route)
+     - `-`
+     - `-`
+     - 0
+     - 39 (stopped)
+     - `-`
+   * - 17
+     - 041cad9, restarted from the tree with 42326ab
+     - global route; the restart ended with the machine
+     - -7.4 (global route)
+     - `-`
+     - `-`
+     - 0
+     - `-`
+     - `-`
+   * - 18
+     - f942a3f, clean clone
+     - release 1.2 to GDS and sign-off: SIGNOFF FAIL on ir (16.1 mV under a clock tap) and
+       goals (102.47 mW)
+     - +21.0
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 8,893
+   * - 19
+     - 9f4f0fd, clean clone
+     - ECO stage (stopped before sign-off); 64 full gcells at global route
+     - +11.5
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - `-`
+   * - 20
+     - b07bc1f clean clone; from the tree with 5eb33e5, from the ECO stage with 40756f9
+     - release 1.2 to GDS and sign-off: SIGNOFF FAIL on ir (15.3 mV on VSS under a clock tap)
+       and electrical (3 pins over the slew limit); power 101.69 mW, goal met
+     - +15.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 8,897
 
 Records:
 
@@ -179,3 +227,8 @@ Records:
 - `run12_release_1_1.rst`: release 1.0 rebuilt, and release 1.1 made from it by the ECO stages; the first sign-off of release 1.1 and the routing fixes that followed it.
 - `run13_release_1_1.rst`: the release run of release 1.1 from a clean clone: release 1.0 rebuilt, the ECO, SIGNOFF PASS and the views; the clock groups in `run13_clock.txt`, the layout in `run13_final.png`; run 14's repeat of its ECO with the later routing stage.
 - `run15_bench.rst`: release 1.1 signed off again after the bench's clear accounting trials, and the count clear's hand-made mutants against the previous and the new bench.
+- `run16_tree_grid_trials.rst`: release 1.2's clock tree and grid trials on one placement, release 1.1 rebuilt from its commit through synthesis, and the first release-flow attempt that stopped in detailed routing.
+- `run17_release_1_2_first.rst`: the first release run of release 1.2, ended by the machine after global route.
+- `run18_release_1_2.rst`: release 1.2 from a clean clone to sign-off: every check but the drop under two clock taps and the power goal, the release targets, and a leaf-splitting trial.
+- `run19_grid_trial.rst`: the accumulator banks' M7 straps on gcell boundaries, through the ECO stage.
+- `run20_release_1_2.rst`: the release run of release 1.2, with the target report, every sign-off figure and the two failures fixed in cb7eef4; the layout in `run20_final.png`.

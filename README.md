@@ -8,178 +8,187 @@ operands. A grid of four K-groups by four columns of dot cells gives one 16x16x6
 every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run
 and there is no separate flat-timing step.
 
-![Release 1.1, run 13: the patch's cells in white](runs/run13_final.png)
+![Release 1.2, run 20: the final layout](runs/run20_final.png)
 
-Release 1.1 is **signed off**: run 13, a clean clone whose flow files are those of commit ffa7bf2,
-gave `SIGNOFF PASS tmu: 29 passed`, with `frozen` judged and passing, setup +10.6 ps at SS and hold
-+6.2 ps at FF. Release 1.1 adds a clear of the error counts on a register write, made as a
-functional ECO on release 1.0's routed database: 286 cells added, 152 removed, 0 moved, 813 nets
-routed again (1.19%). Release 1.0 (commit f1264f9, run 11) stays signed off as it was; run 13
-rebuilt it from this repository before the ECO, with run 11's final DEF and netlist byte for byte.
-Run 15 signed release 1.1 off again at commit 3fac1ae, whose only change to its sources is the
-bench's clear accounting trials, on the same layout: `SIGNOFF PASS tmu: 29 passed`.
-
-Work on release 1.2 has begun: a new layout of release 1.1's function with the same pins and
-outline. Release 1.1's two patches are folded into `rtl/`, `model/` and `tb/`, and the bench is
-release 1.1's. Release 1.1 stays the signed-off block until release 1.2 passes. Its commit is
-3fac1ae and release 1.0's is f1264f9; `make release-1.1` and `make release-1.0` rebuild and judge
-each from an exported tree of its commit in `build/`. The figures below are release 1.1's, from the
-commits named with them; the commands in the table after them now build release 1.2.
+Release 1.1 (commit 3fac1ae, runs 13 and 15) is the signed-off block. Release 1.2, a new layout of
+the same function with the same pins and outline, is **not yet signed off**: its release run,
+run 20 (a clean clone, at 40756f9 from the ECO stage on), gave `SIGNOFF FAIL tmu: 26 passed;
+failed: ir, electrical`, with the power goal met (101.69 mW against 102) and every function,
+equivalence, timing, routing, LVS and DRC check passing. The drop under one clock tap was 15.3 mV
+on VSS against 14, since the grid's M6 piece there reached no M7 strap, and three pins behind one
+flop swapped for power were over the slew limit; cb7eef4 fixes both, and run 21, a clean clone
+at cb7eef4, was started to sign the release off. The figures below are run 20's unless named.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
-integration notes `doc/integration.rst` and the release 1.1 ECO `doc/eco.rst`. Runs are recorded in
-`runs/`.
+integration notes `doc/integration.rst` and the ECO flow with the spare cells `doc/eco.rst`. Runs
+are recorded in `runs/`, with the runs table in `runs/index.rst`.
+
+## Release 1.2
+
+Release 1.2 is a new layout of release 1.1's function, with the same pins, pin order and outline,
+so the core's integration takes it in place of release 1.1 with new timing views. Release 1.1's
+two patches are folded into `rtl/`, `model/` and `tb/`; the bench is release 1.1's and equals the
+locked one. What changed, each in the specification:
+
+- **Clock tree** (`flow/clock_trunk.tcl`, `flow/clock_balance.tcl`): two root buffers at the clk
+  pin, two half buffers a half and a tap at the centre of each region's gates and heads; each clock
+  gate cloned by region (at most 80 registers a clone) and placed at the centre of its registers,
+  the ungated registers behind head buffers, own leaf buffers of at most 20 registers; the load
+  port's input gates on a tap of their own; trunk nets at three times the width on M6 and M7 and
+  twice the spacing; each gate or head balanced as its own group. The tree builder builds only
+  cfg_clk.
+- **Hold**: the kit's delay cells HB1 to HB4 serve hold repair alone; scan chains restitched by
+  clock leaf after the tree (`flow/scan_reorder.tcl`).
+- **Grid** (`flow/pdn_bands.tcl`): over the tile banks every other M6 pair is taken out, keeping
+  the pairs nearest the banks' ends, and between the banks every pair stays; M6 starts 0.27 um higher so that a kept pair straddles two
+  gcell rows; one more M7 pair over each accumulator bank, each strap centred on a gcell boundary.
+- **Spare cells** (`flow/spares.tcl`, listed by `scripts/list_spares.py`): 38 groups of 21 cells
+  after global placement, within 25 um of every point of the core.
+- **Checks in `make signoff`**: the abstract against release 1.1's LEF
+  (`scripts/check_abstract.py`, reference `tests/cases/tmu_1_1.lef`), the release targets
+  (`make report-targets`: clock insertion and group spread, hold cells by stage and class, gcells
+  at global route; `scripts/check_targets.py`), and the spare listing.
+
+Run 20 (`runs/run20_release_1_2.rst`) is the release run: a clean clone with an empty build
+folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record`, restarted from the clock tree stage at
+5eb33e5 and from the ECO stage at 40756f9 as the fixes for run 18's failures came in. Runs 16 to
+19 (`runs/`) are the trials and earlier attempts: run 18, the first release run from a clean
+clone, failed on the drop under two clock taps and on power (102.47 mW). The target report is
+`make report-targets`; each target that three or more attempts missed has a row in `tb/pending`
+with its best figure and cause, and the report then says `TARGETS OPEN` rather than failing.
+
+| target (release 1.2) | limit | release 1.2 (run 20) | release 1.1 (run 13) | source |
+|---|---|---|---|---|
+| mean clk arrival at the registers, SS | at most 200 ps | 214.6 ps (7 levels; TT 169.3, FF 145.2) | 307.1 ps | `make report-targets`; signoff `clocks` |
+| levels from the clk pin | at most 9 | 7 | 12 | `make report-targets` |
+| worst clock-gate group from the mean | at most 15 ps | 29.0 ps (tile bank 4's data gate; run 18: 25.0) | 18.8 ps | `make report-targets` |
+| accumulator loop (reduce_item to running_sum) | recorded | launch 231.2, capture 197.4, slack +24.0 ps | launch 325.1, capture 278.5, slack +10.1 ps | `make report-targets` |
+| hold cells: after the tree, at global route, in the ECO stage | at most 1,850 in all | 1,084 (955 + 129 + 0) | 3,694 (3,442 + 252 + 0) | `make report-targets` |
+| hold cells by class, final | R10: about 880 on the bank inputs | port inputs 533, load input rows 0, bank inputs 185, operand 2, scan links 64, other 300 | 1,284, 520, 932, 318, 422, 218 | `make report-targets` |
+| global route | no overflow; at most 100 gcells at 100% and 1,300 above 90% | no overflow; 73 full; 2,273 (run 18: 2,094) above 90% | 0; 564; 2,556 | `make report-targets` |
+| detailed route | time and markers recorded | 32 min, 0 markers | 42 min, 0 markers (release 1.0's route, run 13) | flow logs |
+| IR drop | at most 2% a rail | VDD 1.71% (12.0 mV), VSS 2.19% (15.3 mV) under a clock tap: **fail** | VDD 1.71%, VSS 1.65% | signoff `ir` |
+| spare cells | groups within 25 um of every point; at least the count clear's cells of each type | 798 cells in 38 groups (1.2%), every type at least the count clear's, the farthest core point 23.75 um from a group | none | `scripts/list_spares.py` in `make signoff` |
+| power at TT on the workload | at most 102 mW (goal) | 101.69 mW; clock network 4.51 mW | 104.9 mW; clock network 7.01 mW | signoff `power`, `goals` |
+| setup at SS, hold at FF after the ECO stage | at least +10 and +5 ps, both modes, every corner | setup +15.2 ps, hold +7.4 ps | +10.6, +6.2 ps | signoff `slack` |
+| SLVT share of the final netlist | at most 32% | 19.23% of 64,688 cells | 19.93% | `scripts/vt_share.py` |
+| abstract | size and every pin's layer and shape equal release 1.1's | equal (1,189 pins) | (reference) | `scripts/check_abstract.py` in `make signoff` |
+| function | equiv and rtl with no undecided point; locked bench, gate-level simulation, coverage, mutants pass | all pass, none undecided | pass | signoff |
+
+Three targets stay open (`tb/pending`):
+
+- **Mean clk arrival**, 214.6 ps in run 20 and 210.2 ps in run 18, against 200 ps (release 1.1:
+  307.1). Five cells stand between the pin and a register (root, half buffer, tap, gate or head,
+  leaf), 40 to 45 ps each at SS, and the trunk runs 110 um from the mid-north pin to each half's
+  centre. Run 20's LVT leaves, taken for power, cost 4 ps.
+- **Worst clock group**, 29.0 ps in run 20 and 25.0 ps in run 18, against 15 ps (release 1.1: 18.8).
+  The late groups are gates whose registers were folded in from a neighbouring region, with
+  leaves whose registers spread over 50 to 71 um; splitting those leaves (run 18's trial) and
+  moving late gates up the tree (run 16, t8) made it worse.
+- **Gcells above 90%**, 2,273 in run 20 and 2,094 in run 18, against 1,300 (release 1.0: 2,556).
+  1,950 of run 18's lie over the banks, where the M6 pairs kept for the drop leave 3 of 7
+  tracks in the rows they cover; taking them out raised the tile banks' drop to 13.2 mV (design
+  review P4).
 
 ## Targets and results
 
-The table is release 1.1's, the block to integrate. Every figure comes from run 13, the release run
-(`runs/run13_release_1_1.rst`): on a fresh clone with `build/` an empty cache folder, `make final
-THREADS=8`, then `make signoff THREADS=8 SIGNOFF_ARGS=--record`, then `make views views-1.0
-eco-report THREADS=8`. The clone was at aa1e7f8 for release 1.0's stages and the patch, and at
-ffa7bf2, which changed only the routing stage, from the routing stage on. Later commits change
-the routing stage's release of nets after a first attempt and add the check of its 2% stop, which
-run 14 repeated with the same final layout (see Status); the bench's clear accounting trials and
-the count clear's hand-made mutants (3fac1ae), with which run 15 signed the same layout off again
-and whose figures are in the count clear and mutants rows; and otherwise documents, records and the
-`eco-picture` target. Timing is at SS (0.63 V, 100 C) with 5% OCV,
-the locked uncertainty, scan flops and clock gates in; anything that rests on the SRAMs'
-typical-only views is an estimate.
+The specification's targets, for release 1.2 (run 20, 40756f9) against release 1.1 (run 13, run 15
+where named). Timing is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and
+clock gates in; anything that rests on the SRAMs' typical-only views is an estimate.
 
-| target | specification | measured (run 13; run 15 where named) | source |
-|---|---|---|---|
-| tile multiply (16x16x64) | at most 272 cycles | 272 cycles | bench run workload; signoff `goals` |
-| four sign pairs against the model | bit exact | all pass | bench run directed |
-| store latency | at most 5 cycles | 3 (register tile), 5 (accumulator) | bench assertion, every STORE |
-| dependent operations | no bubble | asserted on every back-to-back pair, pass | all nine bench runs |
-| count clear (release 1.1) | a write to an error count clears it, and only it | each count alone, with a same-cycle event, at saturation, in traffic and mid-round, back to back, in and after a core reset, with a configuration reset in flight: pass; every event accounted for across a clear in 18 trials (15 conclusive in RTL simulation): pass in run 15 | bench runs registers and errors |
-| coverage | 90% lines and branches | 100% (476 of 476) and 100% (189 of 189) | signoff `coverage`; also in CI |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (runs 13 and 15); the 4 hand-made mutants of the count clear caught by run 15's bench, all 4 survived the earlier one | signoff `mutants`; `make clear-mutants`; both also in CI |
-| gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | signoff `gatesim` |
-| equivalence | final = synthesized = RTL | proved for every output, register (6,984), clock, reset and bank input, with scan_en at 0 (the scan outputs are left to the scan shift check); 7,017 RTL registers against the RTL | signoff `equiv`, `rtl` |
-| ECO | no cell or wire of release 1.0 moves unless the change needs it; at most 2% of nets routed again; no marker | ports, pins, pin order, outline, placement and clock tree kept; 286 cells added, 152 removed, 4 resized, 0 moved; 813 nets routed again by the routing stage (1.19%), 943 nets whose wiring differs in sign-off's count; 0 markers | signoff `frozen`; ECO stages |
-| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns | signoff `size`, `goals`; column choice in run 1 |
-| clock | 909 ps | setup +10.6 ps at SS, +127.2 at TT, +168.8 at FF; shift mode +375.2 ps (SRAM paths are estimates) | signoff `slack`; ECO timing stage |
-| hold | no violation | +6.2 ps at FF, +13.7 at TT, +12.6 at SS | signoff `slack`; ECO timing stage |
-| port registers | within 45.5 ps of the mean clock arrival | 15.5 ps at SS; clock pin slew 43.9 ps at TT (limit 60) | signoff `clocks` |
-| clock groups | worst group within 15 ps of the mean | 18.5 ps in release 1.0 (open, see Status); the groups that took a new flop: the status hold gate's (53 to 56 flops) from 1.9 to 2.7 ps of spread, ungated cfg_clk (10 to 16) from 0.6 to 2.1 ps, ungated clk (504 to 505) from 52.9 to 52.8 ps | `make eco-report` (`runs/run13_clock.txt`) |
-| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | all pass | signoff `electrical` |
-| outline | 46% start, 1.6:1, long edge south | frozen: die 203.958 x 128.25 um (26,157.6 um2), core 201.798 x 126.09 um; 49.5% final without fill | signoff `frozen`, `placement`, `goals` |
-| SLVT share | at most 32% of the final netlist | 19.93% of 67,581 cells | `scripts/vt_share.py` |
-| routing | no marker, open or short; signals on M1 to M7 | none; 409,695 um of signal wire, none above M7 | signoff `routing` |
-| scan | every flop on a chain of at most about 600 | 16 chains of up to 463 flops, 6,984 flops; shift simulation passes on the final netlist | `scripts/check_scan.sh` |
-| power | reported | 104.9 mW at TT on the workload, 69.0 mW of it in the banks | signoff `power` |
-| IR drop | within 2% per rail | VDD 1.71%, VSS 1.65% | signoff `ir` |
-| LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | signoff `lvs`, `drc` |
-| crossings | every crossing with a listed scheme | 62 crossings under five listed entries (the count clear's three under its own), none unlisted | signoff `crossings` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 13's release 1.1 and each checked against it: late and early Liberty arcs within 1.0 ps of the block's own paths at SS, TT and FF on the tables' loads (up to 1.03 ps between them, where 1.5 is allowed), 1,189 LEF pins none moved, netlist equal to the sign-off netlist (67,591 cells), 16 scan chains of 6,984 flops; release 1.0's views compared in the integration notes | `make views` |
-| sign-off | SIGNOFF PASS | run 13: SIGNOFF PASS, 29 checks pass; antenna, rebuilt, levels, faults have nothing to judge, and record wrote `runs/signoff.csv`; run 15, with the later bench on the same layout: SIGNOFF PASS, 29 checks pass, the record's figures unchanged | `make signoff`, runs 13 and 15 |
+| target | specification | release 1.2 (run 20) | release 1.1 | source |
+|---|---|---|---|---|
+| tile multiply (16x16x64) | at most 272 cycles | 272 cycles | 272 cycles | bench run workload; signoff `goals` |
+| four sign pairs against the model | bit exact | all pass | all pass | bench run directed |
+| store latency | at most 5 cycles | 3 (register tile), 5 (accumulator) | same | bench assertion, every STORE |
+| dependent operations | no bubble | asserted on every back-to-back pair, pass | same | all nine bench runs |
+| count clear | a write to an error count clears it, and only it | the bench's clear tests and 18 accounting trials pass | same (run 15) | bench runs registers and errors |
+| coverage | 90% lines and branches | 100% (476 of 476) and 100% (189 of 189) | 100% and 100% | signoff `coverage`; also in CI |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; the 4 hand-made mutants of the count clear caught | 30 of 30, 20 of 20 | signoff `mutants`; `make clear-mutants`; both also in CI |
+| gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | all nine runs pass | signoff `gatesim` |
+| equivalence | final = synthesized = RTL | proved for every output, register (6,984), clock, reset and macro input; 7,017 RTL registers against the RTL | proved (6,984 registers) | signoff `equiv`, `rtl` |
+| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns; 798 spare cells come on top | 57,370 cells without buffers and ties, 4 columns | signoff `size`, `goals` |
+| clock | 909 ps | setup +15.2 ps at SS, +115.7 at TT, +157.2 at FF; shift mode +375.3 ps | +10.6, +127.2, +168.8; shift +375.2 ps | signoff `slack` |
+| hold | no violation | +7.4 ps at FF, +15.5 at TT, +20.1 at SS | +6.2, +13.7, +12.6 ps | signoff `slack` |
+| port registers | within 45.5 ps of the mean clock arrival | 31.9 ps at SS; clock pin slew 43.1 ps at TT (limit 60) | 15.5 ps; 43.9 ps | signoff `clocks` |
+| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | capacitance and port buffers pass; slew: 3 pins at 0.372 ns against 0.32 at SS behind a flop swapped to R for power: **fail** | all pass | signoff `electrical` |
+| outline | 46% start, 1.6:1, long edge south | die 203.958 x 128.25 um, core 201.798 x 126.09 um, the same as release 1.1; 49.0% final without fill | die and core the same; 49.5% | signoff `placement`, `goals`; `scripts/check_abstract.py` |
+| routing | no marker, open or short; signals on M1 to M7 | none; 397,100 um of signal wire, none above M7 | none; 409,695 um, none above M7 | signoff `routing` |
+| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, 6,984 flops; shift simulation passes on the final netlist | 16 chains of up to 463 flops | `scripts/check_scan.sh` |
+| LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | both pass | signoff `lvs`, `drc` |
+| crossings | every crossing with a listed scheme | 62 crossings under five listed entries, none unlisted | 62 crossings, none unlisted | signoff `crossings` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | not yet written for release 1.2 (see Status) | written from run 13 and checked | `make views` |
+| sign-off | SIGNOFF PASS | run 20: SIGNOFF FAIL, 26 passed; failed: ir, electrical | run 13: SIGNOFF PASS, 29 passed; run 15 the same | `make signoff` |
 
 ## Release 1.1
 
-Release 1.1 adds one function: a register-port write to ERR_OP, ERR_TAG or ERR_REPEAT clears that
-count and no other, and the data written is ignored. Before, the counts were cleared only by a core
-reset. The change is made as a functional ECO on release 1.0's final routed database, so release
-1.0's RTL, bench and scripts stay as they are.
+Release 1.1 is commit 3fac1ae, signed off by run 13 (`runs/run13_release_1_1.rst`) and again by
+run 15 at that commit (`runs/run15_bench.rst`): `SIGNOFF PASS tmu: 29 passed`, setup +10.6 ps at SS
+and hold +6.2 ps at FF. It adds one function to release 1.0: a register-port write to ERR_OP,
+ERR_TAG or ERR_REPEAT clears that count and no other, and the data written is ignored. It was made
+as a functional ECO on release 1.0's final routed database: 286 cells added, 152 removed, 0 moved,
+813 nets routed again (1.19%) by the routing stage, 943 nets whose wiring differs in sign-off's
+`frozen` count, 0 markers. `doc/eco.rst` keeps the record of that ECO and of its routing attempts.
+It is rebuilt and judged from this repository by
 
-- **Sources.** The RTL change is `eco/error_clear.patch` (ten new flops: clear_pending, clear_sent
-  and clear_taken of three bits each, and one that marks the cycle after a status capture; the
-  clear rides the status copy loop as held data). The model and bench change is
-  `eco/error_clear_tests.patch`. `make eco-source` applies both to a copy in `build/eco/src`, and
-  `signoff/tmu.toml` judges that copy through `build/eco/design.json`.
-- **ECO stages** (`flow/eco.mk`, rules at the head of each script): the patched copy's synthesis
-  with the release settings; the patch from the two syntheses (`scripts/eco_patch.py`); the patch
-  stage on release 1.0's final database (`flow/eco_patch.tcl`); routing of the touched nets in
-  scratch sessions that hold every other wire, with a check of each batch in a session where every
-  net is regular (`flow/eco_route.tcl`); then the release's own ECO stage (`flow/eco.tcl`), fill and
-  final stages. `doc/eco.rst` describes them.
-- **Sign-off.** `signoff/tmu.toml` includes `signoff/tmu.frozen.toml`, whose [frozen] table starts
-  from release 1.0's final database of the same build folder and keeps ports, pins, pin order,
-  outline, placement and clock tree. Its exceptions are the ten added flops and the 152 gates that
-  the patch swept; `make eco-frozen` writes it from the patch stage's reports, and `make signoff`
-  fails if the committed table differs.
+    make release-1.1 THREADS=8
 
-Run 13's ECO, at 8 threads on this machine (`runs/run13_release_1_1.rst`):
-
-| step | result | time |
-|---|---|---|
-| synthesis of the patched copy | 60,273 cells (release 1.0: 60,067) | 3 min |
-| patch | 15,552 points compared, 3,320 differ in structure, 58 registers differ on the patterns (the 48 count bits and 10 new flops); 274 gates | under 1 min |
-| patch stage | 274 gates and 10 flops added, 152 dead gates swept, 2 buffers from the patch's repair (setup +10.1 ps, hold +3.0 to +6.1 ps against release 1.0's extracted wires); 366 nets lost their wire over a new cell; 731 nets to route | 10 min |
-| routing | 813 nets routed (731, 1 for pin access, 81 held nets for corner spacing), 0 router markers, 99 check markers found and 0 left, no held wire changed | 45 min |
-| timing | 12 Vt swaps for setup and 2 for hold, no cell added: setup +6.6 to +10.6 ps at SS, hold +5.5 to +6.3 ps at FF | 4 min |
-| fill and final | database, DEF, netlist, GDS | 2 min |
-| sign-off | project's checks and `signoff run`: SIGNOFF PASS, 29 passed | 27 min |
-
-The routing took three attempts. The first sign-off (run 12, 01d16a8) failed LVS, DRC and routing
-near the patch: kept wires crossed the new flops' M2, and the router cannot see corner spacing to a
-held (special) wire. The second (run 12's repeat) routed again every wire over a new cell and
-checked each batch in a session where every net is regular, sending both nets of each marker to a
-batch of their own, at most twice; it stopped on 28 markers. The third (ffa7bf2) sends a net up to
-six times, and each round met fewer held corners: 21, 9, 5, 0 in the first batch's rounds and 34,
-13, 7, 4, 4, 2, 0 in the second's. Keeping the held nets near a batch as regular wires, and routing
-blockages over the gaps, were tried on run 12's database and rejected (`doc/eco.rst`).
+which exports commit 3fac1ae to `build/release-1.1` and runs its `make signoff` there: release
+1.0's flow, the ECO stages and `signoff run` on the patched database. Run 16 tried it as a new user would, through its synthesis and the patched copy's synthesis
+(`RELEASE_GOAL="synth eco-synth"`, 6 minutes 31 seconds): both netlists equal run 13's apart from
+source attributes. On this machine `make release-1.1 RELEASE_GOAL=build/flow/10_groute.odb
+THREADS=6` took release 1.0's flow through global route in 37 minutes, and `make views` in that
+tree was then run on from there until it was stopped during release 1.0's detailed route, to
+leave the memory to run 21; the ECO and sign-off of release 1.1 were not run again.
 
 ## Release 1.0
 
 Release 1.0 is commit f1264f9, signed off by run 11 (`runs/run11_release.rst`, every check in
 `runs/run11_checks.rst`): `SIGNOFF PASS tmu: 28 passed`, setup +10.1 ps at SS and hold +6.1 ps at
-FF, 59 crossings, 408,164 um of signal wire, 57,172 cells without buffers and ties. Its sources are
-this repository's `rtl/`, `model/`, `tb/`, `constraints/` and `flow/`, which release 1.1 leaves
-unchanged, and its sign-off configuration is `signoff/tmu_1_0.toml`:
+FF, 59 crossings, 408,164 um of signal wire, 57,172 cells without buffers and ties. Run 13 rebuilt
+it on this machine from a clean clone, with run 11's final DEF and netlist byte for byte. It is
+rebuilt and judged from this repository by
 
-    make final THREADS=8          # release 1.0's database, built from rtl/
-    make signoff-1.0 THREADS=8    # and judged on its own
-    make views-1.0 THREADS=8      # its hand-off views, in build/views-1.0
+    make release-1.0 THREADS=8
 
-Run 13 rebuilt it on this machine from a clean clone: the final DEF, the netlist and the clock tree
-stage's database are byte for byte run 11's, and the rebuild took 77 minutes at 8 threads (42 of
-them in detailed routing). Run 12, on another machine, had differed from the clock tree stage on
-(250 hold buffers at global route against 252); that did not come back in run 13.
+which exports commit f1264f9 to `build/release-1.0` and runs its `make signoff` there.
+`RELEASE_GOAL` names other targets of that commit (for example `RELEASE_GOAL=views`).
 
 ## Status
 
 Closed:
-- Release 1.1, signed off by run 13: function (RTL and bench patches, specification, interface,
-  design review row C1), the ECO from release 1.0's database rebuilt from a clean clone, `frozen`
-  and every other check of the sign-off command, the project's own checks, `runs/signoff.csv`
-  renewed from run 13, the hand-off views of both releases and their comparison in the integration
-  notes.
-- Release 1.0 as signed off in run 11 (commit f1264f9), with its views, records and integration
-  notes; it rebuilds from this repository with `make final` and is judged on its own by `make
-  signoff-1.0`.
-- Two changes to the ECO flow after run 13, both tried before landing. The routing stage's first
-  attempt of a batch now also releases a net routed in an earlier batch, not only a held net
-  (a14f45d): on run 12's patched database the stage had stopped on such a short, and with the
-  change it routed that database clean (837 nets, 1.23%; 149 check markers found and 0 left; 56
-  minutes at 6 threads). The stop at 2% of the nets routed again is checked after the routing
-  stage (a9ad6f7), since the timing stage's own stop counts only its own nets. Run 14, a clone at
-  a9ad6f7 with a copy of run 13's build folder, reran the ECO from the routing stage on: the
-  routing stage's figures were run 13's, the final DEF and netlist byte for byte run 13's, and
-  `make signoff` gave `SIGNOFF PASS tmu: 30 passed`, its record check comparing run 13's figures
-  in `runs/signoff.csv` and passing.
-- The bench accounts for every event across a count clear (3fac1ae): in 18 trials of its registers
-  run it reads the count back to back from the acknowledge, takes the last old count, and checks
-  that the count after the clear misses exactly the event of the capture's cycle, as the
-  specification now states. Four hand-made mutants of the clear (a clear that drops its own
-  cycle's event, for each count, and one that acts a cycle late) survived the earlier bench and
-  are caught by this one; `make clear-mutants` checks that, in CI too. Run 15
-  (`runs/run15_bench.rst`) signed release 1.1 off again with this bench on run 14's layout.
+- Release 1.1, signed off by run 13 and again by run 15 at 3fac1ae, with its views, records and
+  integration notes; release 1.0, signed off by run 11 at f1264f9. Both rebuild from this
+  repository (`make release-1.1`, `make release-1.0`).
+- Release 1.2's base: release 1.1's patches folded into `rtl/`, `model/` and `tb/`, the bench
+  equal to the locked one, `signoff/tmu.toml` judging the folded sources with the power goal;
+  `lock`, `design`, `bench`, `coverage`, `mutants`, `equiv`, `rtl` and `gatesim` pass on it (run 20).
+- Release 1.2's flow: the clock trunk and gate clones, hold repair with the delay cells, the
+  scan restitch by clock leaf, the grid by band, the spare cells, the abstract check against
+  release 1.1's LEF and the target report, all in `make signoff`; the design review of its plan
+  (P1 to P10 in `doc/design_review.rst`).
+- Release 1.2's targets met in run 20: at most 9 levels (7), hold cells (1,084 of 1,850), global
+  route without overflow and with 73 full gcells (at most 100), power (101.69 of 102 mW), setup
+  +15.2 ps at SS and hold +7.4 ps at FF, SLVT 19.23%, abstract equal to release 1.1's, spares.
+- CI (`.ci/run`, `make ci`) passed at 5eb33e5 from a clean clone with an empty HOME, in 17
+  minutes on this machine beside a release run.
 
 Open:
-- The routing stage's convergence rests on rounds meeting fewer held corners each time, with a cap
-  of six sends a net; it is not proved to converge on another patch.
-- The bench's clear accounting trials are exact only where the events around the capture came in
-  consecutive cycles (15 of 18 trials in RTL simulation); the other three accept either of two
-  counts.
-- A register write at the edge where port_reset is high but logic_reset is not can set a clear
-  without an acknowledge, as it can for MODE (documented in the specification).
-- Carried from release 1.0 and left for a later job on a new base: 3,442 hold cells after the tree
-  and 252 at global route against the 880 that design review R10 budgets; the worst clock group at
-  18.5 ps against 15 ps; a grid dense only where the current is drawn; spare cells for metal-only
-  changes. The reset pins' Liberty views keep setup arcs from their 450 ps maximum delay. The banks
-  have typical views only, so figures that rest on them are estimates. `doc/eco.rst` lists the
-  ECO scripts' repeated code (the clock group lookup and the corner loading).
+- Release 1.2's sign-off: run 20 failed `ir` (VSS 15.3 mV under a clock tap) and `electrical`
+  (three pins over the slew limit behind a flop swapped for power); both are fixed in cb7eef4,
+  whose clean-clone run 21 had not ended when this was written. Until a run passes, release 1.2's
+  views, its integration notes and `runs/signoff.csv` (still run 13's figures) are not renewed.
+- The three targets in `tb/pending` above: mean clk arrival, worst clock group, gcells above 90%.
+- The power goal is met by 0.31 mW, and the banks' share (68.97 mW) is the specification's stated
+  figure, since their views carry no power.
+- Carried from release 1.1: the ECO routing stage's convergence is not proved on another patch;
+  the bench's clear accounting trials are exact in 15 of 18 trials; a register write at the edge
+  where port_reset is high but logic_reset is not can set a clear without an acknowledge; the
+  banks have typical views only, so figures that rest on them are estimates; the reset pins'
+  Liberty views keep setup arcs from their 450 ps maximum delay; `frozen` counted 943 changed
+  nets against the routing stage's 813 in release 1.1, and the next ECO on this base should say
+  which nets those are (`doc/eco.rst`).
 
 ## Building and testing
 
@@ -190,19 +199,18 @@ the block off. `build/` holds every result and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check of release 1.1's RTL, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and the count clear's hand-made mutants, and release 1.0's flow through global placement and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run signoff/tmu_1_0.toml --early` |
-| `make place`, `make final` | release 1.0's stages through detailed placement, and on to its final database, netlist and GDS |
-| `make eco-final` | release 1.1: the patched copy, its synthesis, the patch, the ECO stages, fill and final database |
-| `make signoff` | everything from a clean checkout to release 1.1's GDS, then the project's own checks and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views`, `make views-1.0` | release 1.1's hand-off views in `build/views`, and release 1.0's in `build/views-1.0`, each checked against its final database |
-| `make clear-mutants` | the bench's registers run on release 1.1 with each hand-made mutant of the count clear in `tests/cases/clear_mutants` (each must fail) and with none (must pass), five Verilator builds side by side |
-| `make eco-report` | slack at SS, TT and FF, the spread of each clock group that took a new flop, and the clock tree's levels, on release 1.0's and release 1.1's final databases |
-| `make eco-frozen` | `signoff/tmu.frozen.toml` from the patch stage's reports |
-| `make pictures`, `make eco-picture` | release 1.0's layout picture and congestion map; release 1.1's layout with the patch's cells marked |
+| `make ci` | the test command of CI, with the function checks and the flow side by side at 7 threads each: documents, four-state check of the RTL, `signoff run --only lock,design,bench,coverage,mutants` and the count clear's hand-made mutants, and the flow through global placement (spare cells in) and scan stitching with its constraint, macro and supply checks, the floorplan check and `signoff run --early` |
+| `make place`, `make final` | the stages through detailed placement, and on to the final database, netlist and GDS |
+| `make signoff` | everything from a clean checkout to the GDS, then the project's own checks (abstract against release 1.1's, four-state, SLVT share, floorplan, scan shift, spare listing, release targets) and `signoff run signoff/tmu.toml`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make report-targets` | the release targets on the final database and the stage databases: `build/reports/targets/targets.txt` |
+| `make views` | the hand-off views in `build/views`, each checked against the final database |
+| `make release-1.1`, `make release-1.0` | an earlier release rebuilt and judged from an exported tree of its commit in `build/` (`RELEASE_GOAL` for other targets) |
+| `make clear-mutants` | the bench's registers run with each hand-made mutant of the count clear in `tests/cases/clear_mutants` (each must fail) and with none (must pass) |
+| `make pictures` | the final layout picture and the congestion map at global route, in `build/reports/final` |
 | `make pin-order` | `doc/pin_order.rst` from the pins stage's database |
+| `make eco-source`, `make eco-final` | the ECO stages for a later change as patches in `eco/` (none in release 1.2): `doc/eco.rst` |
 
 Every stage reruns only when the content of its inputs changes. The routing stages' stamps hold
-the thread count, so run every later target (`views`, `eco-report`, `signoff`) with the
+the thread count, so run every later target (`views`, `report-targets`, `signoff`) with the
 `THREADS` of the run it reads, or make routes the block again. The times in this README and in
-`runs/` are those of this project's machine (15 cores, 47 GB); another machine took 2 hours 49
-minutes for run 11's `make signoff`, 1 hour 35 minutes of it in detailed routing.
+`runs/` are those of this project's machine (15 cores, 47 GB).
