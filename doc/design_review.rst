@@ -116,8 +116,11 @@ row and completion exactly once) are active in all bench runs.
        sit on chain links between two clock leaves, where the shift path sees the leaves'
        skew. Restitching each chain leaf by leaf after the tree (run 10, a trial of commit
        ff20d53) left 42 there and 3,172 hold cells after the tree in all, but its setup
-       after global-route repair fell from -21.7 to -39.9 ps, so the release flow keeps
-       run 9's chains. The ECO stage's 25 hold swaps add no cell.
+       after global-route repair fell from -21.7 to -39.9 ps, so releases 1.0 and 1.1 keep
+       run 9's chains. The ECO stage's 25 hold swaps add no cell. That fall came from run
+       10's worst path, a product register to its cell sum launched 72 ps after its capture
+       (the group balance), not from the chains; release 1.2 restitches by leaf after its own
+       tree, with 64 hold cells on scan links and 1,084 in all (run 20).
    * - R11
      - Eight banks take 133.8 of 186 um. Eight separate channels with 2 um halos left
        20 um of rows for 73 scan flops, a clock gate and hold cells per bank, and nothing

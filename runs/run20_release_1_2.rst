@@ -57,6 +57,15 @@ leaves made the leaf step 39.4 ps against run 18's 35.6 ps. The accumulator loop
 final database: port inputs 533, load port input rows 0, bank inputs 185, operand group 2, scan
 links 64, other 300.
 
+Against design review R10's budget of about 880 delay cells on the bank inputs, the bank input
+class holds 185. The port input class (533), which R10 does not budget, is the ports' minimum
+input delay of 0 at the mean clock arrival, R10's own reading of run 9 (1,284 there); the load
+port's input gates on their own taps took the load input rows from release 1.1's 520 to 0. The
+scan links hold 64 (release 1.1: 422), with the chains restitched by clock leaf after the tree;
+run 10's setup fall with that restitch came from a product to cell sum path launched 72 ps after
+its capture, and here, with the restitch and release 1.2's tree, setup was -9.6 ps after
+global-route repair and +15.2 ps after the ECO stage.
+
 The target report failed on the three open targets, since ``tb/pending`` did not yet name them,
 so ``make signoff`` ended with an error although the sign-off command passed (below). With the
 rows added (cb7eef4), ``scripts/check_targets.py`` on the same reports gives ``TARGETS OPEN`` and
