@@ -108,7 +108,7 @@ clock gates in; anything that rests on the SRAMs' typical-only views is an estim
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; the 4 hand-made mutants of the count clear caught | 30 of 30, 20 of 20 | signoff `mutants`; `make clear-mutants`; both also in CI |
 | gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | all nine runs pass | signoff `gatesim` |
 | equivalence | final = synthesized = RTL | proved for every output, register (6,984), clock, reset and macro input; 7,017 RTL registers against the RTL | proved (6,984 registers) | signoff `equiv`, `rtl` |
-| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns; 798 spare cells come on top | 57,370 cells without buffers and ties, 4 columns | signoff `size`, `goals` |
+| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns; the final netlist holds 64,688 cells with the 798 spare cells and 63,890 without them | 57,370 cells without buffers and ties, 4 columns | signoff `size`, `goals` |
 | clock | 909 ps | setup +15.2 ps at SS, +115.7 at TT, +157.2 at FF; shift mode +375.3 ps | +10.6, +127.2, +168.8; shift +375.2 ps | signoff `slack` |
 | hold | no violation | +7.4 ps at FF, +15.5 at TT, +20.1 at SS | +6.2, +13.7, +12.6 ps | signoff `slack` |
 | port registers | within 45.5 ps of the mean clock arrival | 31.9 ps at SS; clock pin slew 43.1 ps at TT (limit 60) | 15.5 ps; 43.9 ps | signoff `clocks` |
