@@ -171,8 +171,8 @@ Closed:
 - Release 1.2's targets met in run 20: at most 9 levels (7), hold cells (1,084 of 1,850), global
   route without overflow and with 73 full gcells (at most 100), power (101.69 of 102 mW), setup
   +15.2 ps at SS and hold +7.4 ps at FF, SLVT 19.23%, abstract equal to release 1.1's, spares.
-- CI (`.ci/run`, `make ci`) passed at 5eb33e5 from a clean clone with an empty HOME, in 17
-  minutes on this machine beside a release run.
+- CI (`.ci/run`, `make ci`) passed at c9b73d4 from a clean clone with an empty HOME, in 17
+  minutes 55 seconds on this machine beside a release run (5eb33e5: 17 minutes).
 
 Open:
 - Release 1.2's sign-off: run 20 failed `ir` (VSS 15.3 mV under a clock tap) and `electrical`
