@@ -210,6 +210,16 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 0
      - 8,897
+   * - 21
+     - cb7eef4, clean clone
+     - release 1.2 signed off: SIGNOFF PASS, 28 passed; record written; targets open: mean clk
+       arrival, worst group, gcells above 90%
+     - +14.8
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 8,899
 
 Records:
 
@@ -232,3 +242,4 @@ Records:
 - `run18_release_1_2.rst`: release 1.2 from a clean clone to sign-off: every check but the drop under two clock taps and the power goal, the release targets, and a leaf-splitting trial.
 - `run19_grid_trial.rst`: the accumulator banks' M7 straps on gcell boundaries, through the ECO stage.
 - `run20_release_1_2.rst`: the release run of release 1.2, with the target report, every sign-off figure and the two failures fixed in cb7eef4; the layout in `run20_final.png`.
+- `run21_release_1_2.rst`: release 1.2 signed off from a clean clone, with the target report, every sign-off figure and the drop by region; the layout in `run21_final.png`.

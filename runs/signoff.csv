@@ -1,15 +1,15 @@
 name,figure,value
 tmu,bench_tdp_cycles,272
-tmu,cell_area_um2,9035.47
+tmu,cell_area_um2,8899.44
 tmu,core_area_um2,25444.7
 tmu,die_area_um2,26157.6
 tmu,excepted_endpoints,248
 tmu,exceptions,14
-tmu,hold_slack_ns,0.006169
+tmu,hold_slack_ns,0.011766
 tmu,max_delays_ns,1.359
 tmu,period_ns,0.909
-tmu,power_mw,104.886
-tmu,setup_slack_ns,0.010602
+tmu,power_mw,101.665
+tmu,setup_slack_ns,0.014773
 tmu,synth_cells,60273
-tmu,timed_endpoints,30632
-tmu,wire_length_um,409695
+tmu,timed_endpoints,30780
+tmu,wire_length_um,397505

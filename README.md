@@ -8,16 +8,18 @@ operands. A grid of four K-groups by four columns of dot cells gives one 16x16x6
 every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run
 and there is no separate flat-timing step.
 
-![Release 1.2, run 20: the final layout](runs/run20_final.png)
+![Release 1.2, run 21: the final layout](runs/run21_final.png)
 
-Release 1.1 (commit 3fac1ae, runs 13 and 15) is the signed-off block. Release 1.2, a new layout of
-the same function with the same pins and outline, is **not yet signed off**: its release run,
-run 20 (a clean clone, at 40756f9 from the ECO stage on), gave `SIGNOFF FAIL tmu: 26 passed;
-failed: ir, electrical`, with the power goal met (101.69 mW against 102) and every function,
-equivalence, timing, routing, LVS and DRC check passing. The drop under one clock tap was 15.3 mV
-on VSS against 14, since the grid's M6 piece there reached no M7 strap, and three pins behind one
-flop swapped for power were over the slew limit; cb7eef4 fixes both, and run 21, a clean clone
-at cb7eef4, was started to sign the release off. The figures below are run 20's unless named.
+Release 1.2 is **signed off**: run 21, a clean clone of cb7eef4 with an empty build folder, gave
+`SIGNOFF PASS tmu: 28 passed` from `make signoff THREADS=8 SIGNOFF_ARGS=--record`, with every
+project check passing and `runs/signoff.csv` renewed: setup +14.8 ps at SS, hold +11.8 ps at
+FF, 101.67 mW at TT against the goal of 102, the drop 1.63% at most. It is a new layout of release
+1.1's function with the same pins, pin order and outline. Three of its own targets stay open,
+with their best figures and causes in `tb/pending` and below: the mean clk arrival (213.8 ps
+against 200), the worst clock group (25.6 ps against 15) and the gcells above 90% at global
+route (2,220 against 1,300). Release 1.1 (commit 3fac1ae, runs 13 and 15) and release 1.0
+(f1264f9, run 11) stay signed off and rebuild from this repository. The figures below are run
+21's unless named.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
@@ -50,54 +52,58 @@ locked one. What changed, each in the specification:
   (`make report-targets`: clock insertion and group spread, hold cells by stage and class, gcells
   at global route; `scripts/check_targets.py`), and the spare listing.
 
-Run 20 (`runs/run20_release_1_2.rst`) is the release run: a clean clone with an empty build
-folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record`, restarted from the clock tree stage at
-5eb33e5 and from the ECO stage at 40756f9 as the fixes for run 18's failures came in. Runs 16 to
-19 (`runs/`) are the trials and earlier attempts: run 18, the first release run from a clean
-clone, failed on the drop under two clock taps and on power (102.47 mW). The target report is
-`make report-targets`; each target that three or more attempts missed has a row in `tb/pending`
-with its best figure and cause, and the report then says `TARGETS OPEN` rather than failing.
+Run 21 (`runs/run21_release_1_2.rst`) is the release run: a clean clone of cb7eef4 with an
+empty build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record`, 1 hour 52 minutes on this
+machine. Runs 16 to 20 (`runs/`) are the trials and earlier attempts: run 18, the first release
+run, failed on the drop under two clock taps and on power (102.47 mW); run 20, with the grid kept
+between the banks, LVT clock leaves and flops swapped to R for power, met the power goal
+(101.69 mW) and failed on the drop under one tap (15.3 mV, its M6 piece there reaching no M7
+strap) and on the slew behind one swapped flop, which cb7eef4 fixed. The target report is `make
+report-targets`; each target that three or more attempts missed has a row in `tb/pending` with
+its best figure and cause, and the report then says `TARGETS OPEN` rather than failing.
 
-| target (release 1.2) | limit | release 1.2 (run 20) | release 1.1 (run 13) | source |
+| target (release 1.2) | limit | release 1.2 (run 21) | release 1.1 (run 13) | source |
 |---|---|---|---|---|
-| mean clk arrival at the registers, SS | at most 200 ps | 214.6 ps (7 levels; TT 169.3, FF 145.2) | 307.1 ps | `make report-targets`; signoff `clocks` |
+| mean clk arrival at the registers, SS | at most 200 ps | 213.8 ps (TT 168.6, FF 144.5; run 18: 210.2) | 307.1 ps | `make report-targets`; signoff `clocks` |
 | levels from the clk pin | at most 9 | 7 | 12 | `make report-targets` |
-| worst clock-gate group from the mean | at most 15 ps | 29.0 ps (tile bank 4's data gate; run 18: 25.0) | 18.8 ps | `make report-targets` |
-| accumulator loop (reduce_item to running_sum) | recorded | launch 231.2, capture 197.4, slack +24.0 ps | launch 325.1, capture 278.5, slack +10.1 ps | `make report-targets` |
-| hold cells: after the tree, at global route, in the ECO stage | at most 1,850 in all | 1,084 (955 + 129 + 0) | 3,694 (3,442 + 252 + 0) | `make report-targets` |
-| hold cells by class, final | R10: about 880 on the bank inputs | port inputs 533, load input rows 0, bank inputs 185, operand 2, scan links 64, other 300 | 1,284, 520, 932, 318, 422, 218 | `make report-targets` |
-| global route | no overflow; at most 100 gcells at 100% and 1,300 above 90% | no overflow; 73 full; 2,273 (run 18: 2,094) above 90% | 0; 564; 2,556 | `make report-targets` |
-| detailed route | time and markers recorded | 32 min, 0 markers | 42 min, 0 markers (release 1.0's route, run 13) | flow logs |
-| IR drop | at most 2% a rail | VDD 1.71% (12.0 mV), VSS 2.19% (15.3 mV) under a clock tap: **fail** | VDD 1.71%, VSS 1.65% | signoff `ir` |
-| spare cells | groups within 25 um of every point; at least the count clear's cells of each type | 798 cells in 38 groups (1.2%), every type at least the count clear's, the farthest core point 23.75 um from a group | none | `scripts/list_spares.py` in `make signoff` |
-| power at TT on the workload | at most 102 mW (goal) | 101.69 mW; clock network 4.51 mW | 104.9 mW; clock network 7.01 mW | signoff `power`, `goals` |
-| setup at SS, hold at FF after the ECO stage | at least +10 and +5 ps, both modes, every corner | setup +15.2 ps, hold +7.4 ps | +10.6, +6.2 ps | signoff `slack` |
-| SLVT share of the final netlist | at most 32% | 19.23% of 64,688 cells | 19.93% | `scripts/vt_share.py` |
+| worst clock-gate group from the mean | at most 15 ps | 25.6 ps (tile bank 4's data gate; run 18: 25.0) | 18.8 ps | `make report-targets` |
+| accumulator loop (reduce_item to running_sum) | recorded | launch 228.6, capture 194.9, slack +20.1 ps | launch 325.1, capture 278.5, slack +10.1 ps | `make report-targets` |
+| hold cells: after the tree, at global route, in the ECO stage | at most 1,850 in all | 1,116 (1,017 + 99 + 0) | 3,694 (3,442 + 252 + 0) | `make report-targets` |
+| hold cells by class, final | R10: about 880 on the bank inputs | port inputs 533, load input rows 0, bank inputs 190, operand 3, scan links 69, other 321 | 1,284, 520, 932, 318, 422, 218 | `make report-targets` |
+| global route | no overflow; at most 100 gcells at 100% and 1,300 above 90% | no overflow; 64 full; 2,220 above 90% (run 18: 2,094) | 0; 564; 2,556 | `make report-targets` |
+| detailed route | time and markers recorded | 36 min, 0 markers | 42 min, 0 markers (release 1.0's route, run 13) | flow logs |
+| IR drop | at most 2% a rail | VDD 1.61% (11.2 mV), VSS 1.63% (11.4 mV); by region in run 21's record | VDD 1.71%, VSS 1.65% | signoff `ir` |
+| spare cells | groups within 25 um of every point; at least the count clear's cells of each type | 798 cells in 38 groups (1.2%), every type at least the count clear's, the farthest core point 23.77 um from a group | none | `scripts/list_spares.py` in `make signoff` |
+| power at TT on the workload | at most 102 mW (goal) | 101.67 mW; clock network 4.48 mW | 104.9 mW; clock network 7.01 mW | signoff `power`, `goals` |
+| setup at SS, hold at FF after the ECO stage | at least +10 and +5 ps, both modes, every corner | setup +14.8 ps, hold +11.8 ps | +10.6, +6.2 ps | signoff `slack` |
+| SLVT share of the final netlist | at most 32% | 19.12% of 64,711 cells | 19.93% | `scripts/vt_share.py` |
 | abstract | size and every pin's layer and shape equal release 1.1's | equal (1,189 pins) | (reference) | `scripts/check_abstract.py` in `make signoff` |
 | function | equiv and rtl with no undecided point; locked bench, gate-level simulation, coverage, mutants pass | all pass, none undecided | pass | signoff |
 
 Three targets stay open (`tb/pending`):
 
-- **Mean clk arrival**, 214.6 ps in run 20 and 210.2 ps in run 18, against 200 ps (release 1.1:
+- **Mean clk arrival**, 213.8 ps in run 21 and at best 210.2 ps in run 18, against 200 ps (release 1.1:
   307.1). Five cells stand between the pin and a register (root, half buffer, tap, gate or head,
   leaf), 40 to 45 ps each at SS, and the trunk runs 110 um from the mid-north pin to each half's
-  centre. Run 20's LVT leaves, taken for power, cost 4 ps.
-- **Worst clock group**, 29.0 ps in run 20 and 25.0 ps in run 18, against 15 ps (release 1.1: 18.8).
+  centre. The LVT leaves, taken for power from run 20 on, cost about 4 ps.
+- **Worst clock group**, 25.6 ps in run 21 and at best 25.0 ps in run 18, against 15 ps (release
+  1.1: 18.8).
   The late groups are gates whose registers were folded in from a neighbouring region, with
   leaves whose registers spread over 50 to 71 um; splitting those leaves (run 18's trial) and
   moving late gates up the tree (run 16, t8) made it worse.
-- **Gcells above 90%**, 2,273 in run 20 and 2,094 in run 18, against 1,300 (release 1.0: 2,556).
+- **Gcells above 90%**, 2,220 in run 21 and at best 2,094 in run 18, against 1,300 (release 1.0:
+  2,556).
   1,950 of run 18's lie over the banks, where the M6 pairs kept for the drop leave 3 of 7
   tracks in the rows they cover; taking them out raised the tile banks' drop to 13.2 mV (design
   review P4).
 
 ## Targets and results
 
-The specification's targets, for release 1.2 (run 20, 40756f9) against release 1.1 (run 13, run 15
+The specification's targets, for release 1.2 (run 21, cb7eef4) against release 1.1 (run 13, run 15
 where named). Timing is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and
 clock gates in; anything that rests on the SRAMs' typical-only views is an estimate.
 
-| target | specification | release 1.2 (run 20) | release 1.1 | source |
+| target | specification | release 1.2 (run 21) | release 1.1 | source |
 |---|---|---|---|---|
 | tile multiply (16x16x64) | at most 272 cycles | 272 cycles | 272 cycles | bench run workload; signoff `goals` |
 | four sign pairs against the model | bit exact | all pass | all pass | bench run directed |
@@ -108,18 +114,18 @@ clock gates in; anything that rests on the SRAMs' typical-only views is an estim
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; the 4 hand-made mutants of the count clear caught | 30 of 30, 20 of 20 | signoff `mutants`; `make clear-mutants`; both also in CI |
 | gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | all nine runs pass | signoff `gatesim` |
 | equivalence | final = synthesized = RTL | proved for every output, register (6,984), clock, reset and macro input; 7,017 RTL registers against the RTL | proved (6,984 registers) | signoff `equiv`, `rtl` |
-| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns; the final netlist holds 64,688 cells with the 798 spare cells and 63,890 without them | 57,370 cells without buffers and ties, 4 columns | signoff `size`, `goals` |
-| clock | 909 ps | setup +15.2 ps at SS, +115.7 at TT, +157.2 at FF; shift mode +375.3 ps | +10.6, +127.2, +168.8; shift +375.2 ps | signoff `slack` |
-| hold | no violation | +7.4 ps at FF, +15.5 at TT, +20.1 at SS | +6.2, +13.7, +12.6 ps | signoff `slack` |
-| port registers | within 45.5 ps of the mean clock arrival | 31.9 ps at SS; clock pin slew 43.1 ps at TT (limit 60) | 15.5 ps; 43.9 ps | signoff `clocks` |
-| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | capacitance and port buffers pass; slew: 3 pins at 0.372 ns against 0.32 at SS behind a flop swapped to R for power: **fail** | all pass | signoff `electrical` |
+| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns; the final netlist holds 64,711 cells with the 798 spare cells and 63,913 without them | 57,370 cells without buffers and ties, 4 columns | signoff `size`, `goals` |
+| clock | 909 ps | setup +14.8 ps at SS, +118.0 at TT, +161.9 at FF; shift mode +377.3 ps | +10.6, +127.2, +168.8; shift +375.2 ps | signoff `slack` |
+| hold | no violation | +11.8 ps at FF, +20.2 at TT, +29.5 at SS | +6.2, +13.7, +12.6 ps | signoff `slack` |
+| port registers | within 45.5 ps of the mean clock arrival | 26.9 ps at SS; clock pin slew 41.1 ps at TT (limit 60) | 15.5 ps; 43.9 ps | signoff `clocks` |
+| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | all pass (worst slew 0.294 ns against 0.32 at SS) | all pass | signoff `electrical` |
 | outline | 46% start, 1.6:1, long edge south | die 203.958 x 128.25 um, core 201.798 x 126.09 um, the same as release 1.1; 49.0% final without fill | die and core the same; 49.5% | signoff `placement`, `goals`; `scripts/check_abstract.py` |
-| routing | no marker, open or short; signals on M1 to M7 | none; 397,100 um of signal wire, none above M7 | none; 409,695 um, none above M7 | signoff `routing` |
+| routing | no marker, open or short; signals on M1 to M7 | none; 397,504 um of signal wire, none above M7 | none; 409,695 um, none above M7 | signoff `routing` |
 | scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, 6,984 flops; shift simulation passes on the final netlist | 16 chains of up to 463 flops | `scripts/check_scan.sh` |
 | LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | both pass | signoff `lvs`, `drc` |
 | crossings | every crossing with a listed scheme | 62 crossings under five listed entries, none unlisted | 62 crossings, none unlisted | signoff `crossings` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | not yet written for release 1.2 (see Status) | written from run 13 and checked | `make views` |
-| sign-off | SIGNOFF PASS | run 20: SIGNOFF FAIL, 26 passed; failed: ir, electrical | run 13: SIGNOFF PASS, 29 passed; run 15 the same | `make signoff` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | being written from run 21 (see Status) | written from run 13 and checked | `make views` |
+| sign-off | SIGNOFF PASS | run 21: SIGNOFF PASS, 28 passed; the record wrote `runs/signoff.csv` | run 13: SIGNOFF PASS, 29 passed; run 15 the same | `make signoff` |
 
 ## Release 1.1
 
@@ -138,9 +144,12 @@ which exports commit 3fac1ae to `build/release-1.1` and runs its `make signoff` 
 1.0's flow, the ECO stages and `signoff run` on the patched database. Run 16 tried it as a new user would, through its synthesis and the patched copy's synthesis
 (`RELEASE_GOAL="synth eco-synth"`, 6 minutes 31 seconds): both netlists equal run 13's apart from
 source attributes. On this machine `make release-1.1 RELEASE_GOAL=build/flow/10_groute.odb
-THREADS=6` took release 1.0's flow through global route in 37 minutes, and `make views` in that
-tree was then run on from there until it was stopped during release 1.0's detailed route, to
-leave the memory to run 21; the ECO and sign-off of release 1.1 were not run again.
+THREADS=6` took release 1.0's flow through global route in 37 minutes, and `make views
+THREADS=6` in that tree then took it through release 1.0's detailed route (59 minutes) and the
+ECO's patch and routing stages (837 nets routed, 149 check markers found and 0 left, 67
+minutes). That rebuild follows run 12's path rather than run 13's from the global route on (250
+hold buffers there against 252), as run 12 did on another machine, so its layout is not run
+13's signed-off one; its sign-off was not run.
 
 ## Release 1.0
 
@@ -158,30 +167,32 @@ which exports commit f1264f9 to `build/release-1.0` and runs its `make signoff` 
 ## Status
 
 Closed:
-- Release 1.1, signed off by run 13 and again by run 15 at 3fac1ae, with its views, records and
-  integration notes; release 1.0, signed off by run 11 at f1264f9. Both rebuild from this
-  repository (`make release-1.1`, `make release-1.0`).
+- Release 1.2, signed off by run 21 (cb7eef4, a clean clone): `SIGNOFF PASS tmu: 28 passed`, the
+  project's checks in `make signoff` passing (abstract equal to release 1.1's, four-state, SLVT
+  share, floorplan, scan shift, spare listing, and the release targets with three open), and
+  `runs/signoff.csv` renewed from it.
 - Release 1.2's base: release 1.1's patches folded into `rtl/`, `model/` and `tb/`, the bench
-  equal to the locked one, `signoff/tmu.toml` judging the folded sources with the power goal;
-  `lock`, `design`, `bench`, `coverage`, `mutants`, `equiv`, `rtl` and `gatesim` pass on it (run 20).
+  equal to the locked one, `signoff/tmu.toml` judging the folded sources with the power goal.
 - Release 1.2's flow: the clock trunk and gate clones, hold repair with the delay cells, the
-  scan restitch by clock leaf, the grid by band, the spare cells, the abstract check against
-  release 1.1's LEF and the target report, all in `make signoff`; the design review of its plan
-  (P1 to P10 in `doc/design_review.rst`).
-- Release 1.2's targets met in run 20: at most 9 levels (7), hold cells (1,084 of 1,850), global
-  route without overflow and with 73 full gcells (at most 100), power (101.69 of 102 mW), setup
-  +15.2 ps at SS and hold +7.4 ps at FF, SLVT 19.23%, abstract equal to release 1.1's, spares.
+  scan restitch by clock leaf, the grid by band, the spare cells, the ECO stage's power swaps,
+  the abstract check and the target report; the design review of its plan (P1 to P10 in
+  `doc/design_review.rst`).
+- Release 1.2's targets met in run 21: at most 9 levels (7), hold cells (1,116 of 1,850), global
+  route without overflow and with 64 full gcells (at most 100), power (101.67 of 102 mW), the
+  drop (1.63%), setup +14.8 ps at SS and hold +11.8 ps at FF, SLVT 19.12%, abstract equal to
+  release 1.1's, spares.
+- Releases 1.1 and 1.0 stay signed off (runs 13 and 15, run 11) and rebuild from this repository
+  (`make release-1.1`, `make release-1.0`).
 - CI (`.ci/run`, `make ci`) passed at c9b73d4 from a clean clone with an empty HOME, in 17
   minutes 55 seconds on this machine beside a release run (5eb33e5: 17 minutes).
 
 Open:
-- Release 1.2's sign-off: run 20 failed `ir` (VSS 15.3 mV under a clock tap) and `electrical`
-  (three pins over the slew limit behind a flop swapped for power); both are fixed in cb7eef4,
-  whose clean-clone run 21 had not ended when this was written. Until a run passes, release 1.2's
-  views, its integration notes and `runs/signoff.csv` (still run 13's figures) are not renewed.
+- Release 1.2's hand-off views and their integration notes: `make views` on run 21 was started
+  after its sign-off, and the integration notes still describe release 1.1 until they are
+  written from those views.
 - The three targets in `tb/pending` above: mean clk arrival, worst clock group, gcells above 90%.
-- The power goal is met by 0.31 mW, and the banks' share (68.97 mW) is the specification's stated
-  figure, since their views carry no power.
+- The power goal is met by 0.33 mW, and the banks' share (68.97 mW) is the specification's
+  stated figure, since their views carry no power.
 - Carried from release 1.1: the ECO routing stage's convergence is not proved on another patch;
   the bench's clear accounting trials are exact in 15 of 18 trials; a register write at the edge
   where port_reset is high but logic_reset is not can set a clear without an acknowledge; the
