@@ -854,8 +854,9 @@ band                                       change
 accumulator banks                          one more M7 pair over each bank, about halfway
                                            between the grid's own, each strap centred on a
                                            gcell boundary, joined to M6 and M8
-bank band, y 14 to 47 um                   M6 at 10.8 um: the pairs at 23.9 and 34.7 um
-                                           are taken out
+tile banks, y 14 to 47 um                  M6 at 10.8 um over the banks: the pairs at
+                                           23.9 and 34.7 um are cut at the banks' edges,
+                                           and stay whole between them
 elsewhere                                  as before
 =========================================  ==============================================
 
@@ -878,6 +879,14 @@ the other phase of M6 took the tile banks to 13.2 mV, so neither is used. The no
 keeps the full grid: halving it there raised its drop from 2.6 to 6.7 mV for no routing
 gain.
 
+The first release runs took those pairs out across the whole band, and then over the banks and
+their 1 um halo. Across the band (run 18), the clock taps that stand between the banks drew
+their current through 5 um of M5 to the next pair: 14.4 mV on VDD and 16.1 mV on VSS under two
+taps. With the halo (run 20), the VSS piece between tile banks 1 and 3 ended 0.4 um short of
+the VSS M7 strap at either end: 15.3 mV on VSS under the tap there. Cut at the banks' edges,
+each piece between two banks but one reaches an M7 strap of its net, and run 21's drop was at
+most 11.2 mV on VDD and 11.4 mV on VSS (its record gives the drop by region).
+
 Over a bank only M6 and M7 run across and M5 along, so a gcell row that an M6 pair covers
 whole has no horizontal track left. The M6 straps start 0.27 um higher than in release 1.1,
 so that each pair kept over a tile bank straddles two gcell rows. With the other phase the
@@ -886,8 +895,8 @@ accumulator banks: an M7 strap is 0.544 um wide and a gcell 0.57 um, so a strap 
 inside one gcell column leaves it no vertical track, and run 18's pair beside each other over
 accumulator bank 0 made 30 full gcells there. Each added strap is therefore centred on a gcell
 boundary, the VDD strap two gcells east of the VSS strap; on run 18's tree that took the full
-gcells at global route from 121 to 65, and the global route stage fails if the gcells are no
-longer 0.57 um from the origin.
+gcells at global route from 121 to 65 (run 21: 64), and the global route stage fails if the
+gcells are no longer 0.57 um from the origin.
 
 Routing and antennas
 --------------------
@@ -1037,8 +1046,10 @@ use was 241.8 ps after the balance. Two roots and two half buffers a half, so th
 buffer drives more than two taps, took the mean to 227 ps on the same estimate (trial t9).
 The trunk's three times wider wires are not in the estimate. Halving the clock wires'
 resistance in the estimate takes about 24 ps off, and extraction of run 13's routed tree
-gave a mean 6% below the clock tree stage's estimate, so the routed mean is expected near
-200 ps. The sign-off's figure on the extracted final database decides the target.
+gave a mean 6% below the clock tree stage's estimate, so the routed mean was expected near
+200 ps. On the extracted final database it was 210.2 ps in run 18 and, with the LVT leaves that
+power needs, 213.8 ps in run 21 (169 ps at TT, 145 ps at FF), so the target stands open with
+its cause in ``tb/pending``; the worst group was 25.6 ps from the mean in run 21, open too.
 
 Group balance
 -------------
@@ -1071,7 +1082,8 @@ replaces up to three BUFx2. The banks' clock pins arrive with the ungated leaf b
 so each bank input still needs its 55 ps of hold at FF in delay cells.
 
 The target is at most 1,850 hold cells in all: those after the tree, at global route and in
-the ECO stage. Trial t6 put in 1,286 after the tree (release 1.1: 3,442).
+the ECO stage. Trial t6 put in 1,286 after the tree (release 1.1: 3,442), and run 21 1,116 in
+all: 1,017 after the tree, 99 at global route and none in the ECO stage.
 
 Scan chains by clock leaf
 -------------------------
