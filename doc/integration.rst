@@ -5,10 +5,71 @@ Integration notes
 Rewarewa-TMU is delivered as one flat ASAP7 hard macro per core. Its long south edge faces
 the core's L1 data path, the west edge faces the core's issue logic and the east edge the
 configuration bus. The ports, handshakes and pin order are in the Interface description,
-and the sizes and budgets behind them in the specification. The block is at release 1.1,
-an ECO on release 1.0. The next section gives what changed for the top. The figures after
-it come from release 1.0's run (run 11, commit f1264f9) unless a line names another, and
-release 1.1 differs from them by no more than that section gives.
+and the sizes and budgets behind them in the specification. The block is at release 1.2, a
+new layout of release 1.1's function with the same pins and outline. The next section gives
+what changed for the top against release 1.1, and the one after it what release 1.1 changed
+against release 1.0. The figures after them are release 1.2's, from run 21 (commit cb7eef4)
+and its views, unless a line names another.
+
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of release 1.1's function: the same RTL, register map and port
+behaviour, the same pins, pin order and outline, and a new clock tree, power grid, placement
+and routing with spare cells. The top takes it in place of release 1.1 with the new timing
+views, SPEF, netlist and GDS; the LEF does not change.
+
+Abstract
+   ``make signoff`` compares the built LEF with release 1.1's (``tests/cases/tmu_1_1.lef``,
+   written by release 1.1's ``make views``): the size and every one of the 1,189 pins' layer and
+   shape are equal (run 21). The block's obstructions and supply pins are as before.
+
+Clock insertion
+   clk's registers are clocked 93.5 ps earlier at SS than in release 1.1 (213.8 ps against
+   307.3 ps mean), 61.0 ps at TT and 41.9 ps at FF; cfg_clk's by 2 ps. The timing views carry
+   the new insertion in every arc, so a top whose clock tree was balanced to the block's clk
+   pin with release 1.1's views must be balanced again with release 1.2's. The port registers
+   lie within 26.9 ps of the mean arrival at SS (release 1.1: 15.5 ps), inside the 45.5 ps
+   that the port budgets allow.
+
+Port arcs and input hold
+   With the earlier clock, the inputs on clk need less hold and more setup, and the outputs
+   come earlier. At SS, 4 fF, the largest of rise and fall:
+
+   ============  =======  ===============  ===========  ===========
+   pin           clock    arc (ps)         release 1.1  release 1.2
+   ============  =======  ===============  ===========  ===========
+   ld_data[0]    clk      hold             180.5        107.4
+   ld_data[0]    clk      setup            -92.2        -19.1
+   ld_data[511]  clk      hold             203.3        96.3
+   ld_valid      clk      hold             205.0        47.8
+   ld_valid      clk      setup            -123.8       35.7
+   op_code[0]    clk      hold             186.4        109.6
+   op_code[0]    clk      setup            51.7         210.8
+   scan_in[0]    clk      hold             194.0        95.3
+   reg_wdata[0]  cfg_clk  hold             55.6         50.4
+   st_data[0]    clk      clock-to-output  469.8        402.4
+   cmp_valid     clk      clock-to-output  583.2        478.5
+   reg_rdata[0]  cfg_clk  clock-to-output  258.8        294.0
+   ============  =======  ===============  ===========  ===========
+
+   At FF, the input hold on clk is at most 107.9 ps (scan_in[5]) and at least 39.7 ps
+   (op_valid); ld_data[0] needs 93.0 ps against release 1.1's 137.6. Setup rose by more than
+   the insertion on some west inputs (op_code[0] by 159.1 ps at SS), whose paths in the new
+   placement are longer; the largest setup on clk is op_valid's, 223.8 ps at SS. Sign-off
+   timed every port against the Interface description's budgets in run 21 and passed. The
+   release 1.1 figures are those of run 13's views as its integration notes gave them; no
+   comparison of every arc by ``scripts/compare_views.py`` against release 1.1's views was
+   made, since run 13's views were not kept on this machine.
+
+Inside the block
+   The scan chains are restitched by clock leaf after the tree, so their flops and order
+   differ from release 1.1's; chains 0 to 14 hold 459 or 460 flops and chain 15 on cfg_clk 85,
+   and the chain list in the views gives each chain's ends. 798 spare cells in 38 groups
+   (``scripts/list_spares.py``, ``doc/eco.rst``) have their inputs tied, are on no scan chain,
+   and are in the netlist and GDS. The power at TT on the workload falls from 104.9 to 101.67
+   mW.
 
 
 Release 1.1
@@ -42,8 +103,8 @@ Pins, abstract and port timing
 Inside the block
    Ten flops were added, and three scan chains are longer: chain 8 by one flop (461),
    chain 10 by three (463) and chain 15 on cfg_clk by six (85). The chain list in the views
-   gives every chain's length and ends, and the ends did not change. The tables below are
-   release 1.1's, from run 13.
+   gives every chain's length and ends, and the ends did not change. Release 1.1's tables
+   were from run 13; the tables below are release 1.2's.
 
 
 Outline and placement
@@ -84,7 +145,8 @@ layers  use inside the block
 ======  ===============================================================
 M1, M2  cell rails (VDD, VSS) and signals
 M2-M7   signal routing; clock routing on M4 to M7
-M5-M7   supply straps for the rows (M5 and M6 at 5.4 um, M7 at 10.8 um)
+M5-M7   supply straps for the rows (M5 and M6 at 5.4 um, M7 at 10.8 um; half the
+        M6 over the tile banks and an M7 pair more over each accumulator bank)
 M8, M9  supply only: 1.6 um straps at a 10.8 um pitch, offset 4.0 um
 ======  ===============================================================
 
@@ -92,8 +154,8 @@ VDD and VSS are the block's M9 straps, which are its supply pins in the LEF (19 
 rail, 1.6 um wide at a 10.8 um pitch). The chip's grid connects to them with M9 straps of
 the same pitch and offset laid over them, and makes no other supply connection.
 
-The static IR drop inside the block is 1.71% on VDD (11.9 mV of 0.7 V) and 1.65% on
-VSS, with the M9 pins held at the ideal supply. This is the block's share of the chip's
+The static IR drop inside the block is 1.61% on VDD (11.2 mV of 0.7 V) and 1.63% on
+VSS (11.4 mV), with the M9 pins held at the ideal supply (release 1.1: 1.71% and 1.65%). This is the block's share of the chip's
 budget, because drops add across levels: the drop of the chip's grid down to the block's
 M9 comes on top, so the chip must keep its own share within what remains of its limit. The
 drop was computed with the cell activity of the workload run and 3 mW for each tile bank and
@@ -113,11 +175,14 @@ same insertion in their arcs.
 ===================================  ========  ========  ========
 mean clock arrival at the registers  SS        TT        FF
 ===================================  ========  ========  ========
-clk                                  307.3 ps  229.6 ps  186.4 ps
-cfg_clk                              145.4 ps  106.8 ps  85.7 ps
+clk                                  213.8 ps  168.6 ps  144.5 ps
+clk, release 1.1                     307.3 ps  229.6 ps  186.4 ps
+cfg_clk                              143.3 ps  104.8 ps  83.1 ps
+cfg_clk, release 1.1                 145.4 ps  106.8 ps  85.7 ps
 ===================================  ========  ========  ========
 
-The registers on port paths lie within 15.5 ps of clk's mean arrival at every corner.
+The registers on port paths lie within 26.9 ps of clk's mean arrival at every corner
+(release 1.1: 15.5 ps), within the 45.5 ps that the port budgets allow.
 In scan shift both clocks run at 10 ns (100 MHz) with scan_en high.
 
 
@@ -131,36 +196,37 @@ cell, so the top's own drivers count once. Setup is taken with the late data pat
 early capture clock, and hold with the early data path and the late capture clock. Some
 arcs of the release's views at 4 fF, the largest of rise and fall (the setup and hold of an
 input are counted from the clock edge at the clk pin, so a negative setup lets data arrive
-after that edge; release 1.1's views, run 13):
+after that edge; release 1.2's views, run 21; section Release 1.2 compares them with release
+1.1's):
 
 ============  =======  ===============  ======  ======  =====
 pin           clock    arc (ps)         SS      TT      FF
 ============  =======  ===============  ======  ======  =====
-ld_data[0]    clk      hold             180.5   152.4   137.6
-ld_data[0]    clk      setup            -92.2   -91.0   -86.1
-ld_data[511]  clk      hold             203.3   167.0   146.0
-ld_data[511]  clk      setup            -121.4  -108.5  -96.4
-ld_valid      clk      hold             205.0   168.2   147.9
-ld_valid      clk      setup            -123.8  -106.5  -96.1
-op_code[0]    clk      hold             186.4   139.9   117.8
-op_code[0]    clk      setup            51.7    33.2    24.3
-reg_wdata[0]  cfg_clk  hold             55.6    47.8    46.5
-reg_wdata[0]  cfg_clk  setup            -7.2    -15.1   -17.0
-scan_in[0]    clk      hold             194.0   162.6   142.8
-scan_in[0]    clk      setup            -110.4  -98.5   -90.5
-cmp_valid     clk      clock-to-output  583.2   427.3   337.2
-op_ready      clk      clock-to-output  464.7   344.7   277.7
-reg_rdata[0]  cfg_clk  clock-to-output  258.8   184.6   144.0
-st_data[0]    clk      clock-to-output  469.8   344.7   274.4
-st_data[511]  clk      clock-to-output  468.1   343.8   274.9
+ld_data[0]    clk      hold             107.4   96.3    93.0
+ld_data[0]    clk      setup            -19.1   -39.7   -51.0
+ld_data[511]  clk      hold             96.3    88.1    86.5
+ld_data[511]  clk      setup            -9.6    -33.1   -44.9
+ld_valid      clk      hold             47.8    64.0    72.4
+ld_valid      clk      setup            35.7    -3.7    -24.4
+op_code[0]    clk      hold             109.6   97.8    94.1
+op_code[0]    clk      setup            210.8   138.2   96.9
+reg_wdata[0]  cfg_clk  hold             50.4    43.8    38.2
+reg_wdata[0]  cfg_clk  setup            35.8    15.5    7.8
+scan_in[0]    clk      hold             95.3    89.1    89.1
+scan_in[0]    clk      setup            -9.0    -31.6   -41.6
+cmp_valid     clk      clock-to-output  478.5   350.3   278.6
+op_ready      clk      clock-to-output  409.0   307.4   253.1
+reg_rdata[0]  cfg_clk  clock-to-output  294.0   205.5   155.1
+st_data[0]    clk      clock-to-output  402.4   296.3   239.3
+st_data[511]  clk      clock-to-output  448.1   330.1   266.4
 ============  =======  ===============  ======  ======  =====
 
 Release 1.0's views as handed off carried one clock-to-output per arc, the late one, so a top
-that reads them for hold takes the outputs about 68 ps late at SS (release 1.1, st_data[0]
-rising at 4 fF: 469.8 ps late, 401.7 ps early). ``make views`` now also writes an early view
-for each corner (``tmu_SS_early.lib`` and so on) with the earliest clock-to-output, and
-release 1.1's hand-off includes them (checked in run 13: no pin differs from the late view in
-more than clock-to-output), to be read with
+that reads them for hold takes the outputs about 68 ps late at SS (st_data[0] rising at 4 fF
+in release 1.1: 469.8 ps late, 401.7 ps early). ``make views`` also writes an early view for
+each corner (``tmu_SS_early.lib`` and so on) with the earliest clock-to-output, and the
+hand-offs of releases 1.1 and 1.2 include them (checked in runs 13 and 21: no pin differs from
+the late view in more than clock-to-output), to be read with
 ``read_liberty -min`` beside the late view's ``read_liberty -max``. The pair holds only with
 propagated clocks at the top. rst_n and cfg_rst_n carry setup arcs from their 450 ps
 maximum delay, and the top must not time them, since both resets are asynchronous.
@@ -226,7 +292,7 @@ restitched after the clock tree so that neighbours in a chain share a clock leaf
 =======  =======  ==========  =============================
 chains   clock    length      ports
 =======  =======  ==========  =============================
-0 to 14  clk      459 to 463  scan_in[0:14], scan_out[0:14]
+0 to 14  clk      459 to 460  scan_in[0:14], scan_out[0:14]
 15       cfg_clk  85          scan_in[15], scan_out[15]
 =======  =======  ==========  =============================
 
@@ -241,8 +307,9 @@ gives each chain's clock, length, and first and last flop. The shift SDC
 Power
 =====
 
-At TT on the workload the block draws 104.9 mW, 69.0 mW of it in the banks and
-1.46 mW as leakage. SLVT cells are 19.93% of the final netlist's 67,447 cells. The
+At TT on the workload the block draws 101.67 mW (release 1.1: 104.9 mW), 68.97 mW of it in
+the banks, 4.48 mW in the clock network and 1.44 mW as leakage. SLVT cells are 19.12% of the
+final netlist's 64,711 cells, 798 of which are spare cells with their inputs tied. The
 bank power, and every figure that rests on the banks' timing, are estimates, because the
 banks have typical views only: their arcs carry a 10% derate at every corner, twice the
 cells', and their power is the 3 and 4 mW given above.
@@ -280,4 +347,4 @@ What was not checked
 - The IR drop is static, with the M9 pins at the ideal supply. Dynamic drop was not
   computed.
 - Flat timing with the chip was not run. Hold inside a block has been seen to read a few
-  picoseconds worse in flat timing than alone, so the block keeps 6.1 ps of hold at FF.
+  picoseconds worse in flat timing than alone, so the block keeps 11.8 ps of hold at FF (run 21).
