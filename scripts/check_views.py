@@ -592,9 +592,16 @@ def check_layout(database, views, lef, netlist):
         fail(f"{copy_path} is not {chains_path}")
     length = sum(int(chain[2]) for chain in chains)
     ends = [plain(name) for chain in chains for name in chain[3:5]]
-    say(f"scan chains {len(chains)}, {length} flops on them; {len(scan)} scan flops in the netlist")
-    if length != len(scan):
-        fail(f"the chains hold {length} flops, the netlist has {len(scan)} scan flops")
+    # Spare scan flops (spare_*) stay off the chains until an ECO takes one (doc/eco.rst).
+    spares = [name for name in scan if name.startswith("spare_")]
+    say(f"scan chains {len(chains)}, {length} flops on them; {len(scan)} scan flops in the netlist, "
+        f"{len(spares)} of them spares off the chains")
+    if length != len(scan) - len(spares):
+        fail(f"the chains hold {length} flops, the netlist has {len(scan) - len(spares)} scan flops besides "
+             f"{len(spares)} spares")
+    for name in ends:
+        if name.startswith("spare_"):
+            fail(f"chain end {name} is a spare flop")
     for name in ends:
         if name not in scan:
             fail(f"chain end {name} is no scan flop of the netlist")
