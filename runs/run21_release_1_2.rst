@@ -91,3 +91,19 @@ y 0 to 32 um, I/O band, banks       3.9 to 7.0      4.0 to 6.2      10.8 to 11.2
 
 With its VSS piece reaching M7, the drop under the clock tap between tile banks 1 and 3 fell from
 run 20's 15.3 mV to 11.4 mV on VSS, and on VDD from 12.0 to 11.2 mV.
+
+Views
+-----
+
+``make views THREADS=8`` on run 21's build wrote the SPEF and the late and early Liberty views of
+each corner, each in a session of its own, the LEF, the SDC of both modes, GDS, netlist and chain
+list, in 14 minutes. The first time, the layout check failed on the chain list: the chains hold
+6,984 flops and the netlist 7,060 scan flops, 76 of them the spare flops that stay off the chains.
+142125c compares the chains with the scan flops besides the spares and fails if a chain ends on a
+spare; ``make views`` then ran again at 142125c, and every view passed its check
+(``build/views/check.txt``): the late and early Liberty views of SS, TT and FF against the block's
+own paths within 1.0 ps (1.5 ps between a table's loads), no pin of an early view differing from
+its late view in more than clock-to-output; the LEF's 1,189 pins none moved and its outline
+203.958 x 128.250 um; one extraction for the three SPEF; the netlist equal to the sign-off
+netlist (64,721 cells, 36 ports); 16 chains of 6,984 flops, and 76 spare scan flops off them.
+

@@ -124,7 +124,7 @@ clock gates in; anything that rests on the SRAMs' typical-only views is an estim
 | scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, 6,984 flops; shift simulation passes on the final netlist | 16 chains of up to 463 flops | `scripts/check_scan.sh` |
 | LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | both pass | signoff `lvs`, `drc` |
 | crossings | every crossing with a listed scheme | 62 crossings under five listed entries, none unlisted | 62 crossings, none unlisted | signoff `crossings` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | being written from run 21 (see Status) | written from run 13 and checked | `make views` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 21 and each checked: Liberty within 1.0 ps of the block's paths at SS, TT and FF, early views differing only in clock-to-output, 1,189 LEF pins none moved, netlist equal to the sign-off netlist (64,721 cells), 16 chains and 76 spare flops off them; compared with release 1.1 in the integration notes | written from run 13 and checked | `make views` |
 | sign-off | SIGNOFF PASS | run 21: SIGNOFF PASS, 28 passed; the record wrote `runs/signoff.csv` | run 13: SIGNOFF PASS, 29 passed; run 15 the same | `make signoff` |
 
 ## Release 1.1
@@ -149,7 +149,8 @@ THREADS=6` in that tree then took it through release 1.0's detailed route (59 mi
 ECO's patch and routing stages (837 nets routed, 149 check markers found and 0 left, 67
 minutes). That rebuild follows run 12's path rather than run 13's from the global route on (250
 hold buffers there against 252), as run 12 did on another machine, so its layout is not run
-13's signed-off one; its sign-off was not run.
+13's signed-off one: its ECO timing stage, unlike run 13's, added a hold buffer and routed the
+block again, and was still routing when this was written. Its sign-off was not run.
 
 ## Release 1.0
 
@@ -170,7 +171,9 @@ Closed:
 - Release 1.2, signed off by run 21 (cb7eef4, a clean clone): `SIGNOFF PASS tmu: 28 passed`, the
   project's checks in `make signoff` passing (abstract equal to release 1.1's, four-state, SLVT
   share, floorplan, scan shift, spare listing, and the release targets with three open), and
-  `runs/signoff.csv` renewed from it.
+  `runs/signoff.csv` renewed from it. Its views (`make views`, each checked, at 142125c after
+  the view check learned of the spare flops) and the integration notes' release 1.2 section
+  with the clock insertion, port arcs and input hold against release 1.1.
 - Release 1.2's base: release 1.1's patches folded into `rtl/`, `model/` and `tb/`, the bench
   equal to the locked one, `signoff/tmu.toml` judging the folded sources with the power goal.
 - Release 1.2's flow: the clock trunk and gate clones, hold repair with the delay cells, the
@@ -187,9 +190,9 @@ Closed:
   minutes 55 seconds on this machine beside a release run (5eb33e5: 17 minutes).
 
 Open:
-- Release 1.2's hand-off views and their integration notes: `make views` on run 21 was started
-  after its sign-off, and the integration notes still describe release 1.1 until they are
-  written from those views.
+- The integration notes compare release 1.2's views with release 1.1's figures as recorded from
+  run 13's views for a table of pins, not arc by arc with `scripts/compare_views.py`, since run
+  13's views were not kept on this machine.
 - The three targets in `tb/pending` above: mean clk arrival, worst clock group, gcells above 90%.
 - The power goal is met by 0.33 mW, and the banks' share (68.97 mW) is the specification's
   stated figure, since their views carry no power.
