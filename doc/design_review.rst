@@ -207,7 +207,8 @@ row and completion exactly once) are active in all bench runs.
      - Two root buffers (one a half) and two half buffers (one a row of regions), so no trunk
        buffer drives more than two taps and 115 um; trunk nets at three times the width on M6
        and M7 (wider M4 and M5 left markers that the router could not clear, run 16).
-     - run 16 trial t8 (estimate) and run 18's clock report (extracted)
+     - run 16 trial t8 (estimate) and runs 18 and 21's clock reports (extracted): 210.2 and
+       213.8 ps, so the 200 ps target stays open in ``tb/pending``
    * - P2
      - Hold cells: the tree's repair alone put in 2,127 (limit 1,850 in all), 1,534 of them on
        ld_data, three BUFx2 a pin: hold 5.1 ps, uncertainty 8 ps, 10 ps margin and 16.5 ps of
@@ -216,7 +217,7 @@ row and completion exactly once) are active in all bench runs.
      - serious
      - The kit's delay cells HB1 to HB4 are freed for hold repair alone (about three BUFx2 each
        at FF). The input gates' own tap keeps them early.
-     - run 16 trial t6 (1,286 after the tree); run 18's target report
+     - run 16 trial t6 (1,286 after the tree); runs 18 and 21's target reports
    * - P3
      - Accumulator loop: reduce_item is ungated, and the balance pushed its whole group (all
        head buffers together) by 31.9 ps, so a column 1 running_sum captured 44.5 ps before
@@ -224,7 +225,7 @@ row and completion exactly once) are active in all bench runs.
      - serious
      - The registers of each head buffer form a group of their own, so one head's buffer
        moves only its own registers.
-     - run 18's clock report (loop launch and capture) and sign-off slack
+     - runs 18 and 21's clock reports (loop launch and capture) and sign-off slack
    * - P4
      - Bank band M6 at 10.8 um, keeping the pairs at 23.6 and 34.4 um: tile banks 12.6 to
        13.2 mV VDD against 6.3 to 6.9 mV, I/O band 11.9 to 12.4 mV VSS, where the plan said
@@ -233,13 +234,13 @@ row and completion exactly once) are active in all bench runs.
      - Keep the pairs at 18.2, 29.0 and 39.8 um, so a bank's M5 straps reach M6 within 5.4 um
        of either end: 9.5 to 9.9 mV VDD and 10.9 to 11.2 mV VSS on release 1.1's layout.
        Halving the tile banks' M5 straps as well took VSS to 12.8 mV, so they stay at 1.08 um.
-     - sign-off ir of run 18
+     - sign-off ir of runs 18 (failed under two clock taps) and 21 (passed)
    * - P5
      - North band M5 and M6 at 10.8 um: 2.4 to 6.7 mV against 1.7 to 2.6 mV, for no routing
        gain, since the north half had no full gcell.
      - moderate
      - The north band keeps the full grid.
-     - sign-off ir of run 18
+     - sign-off ir of runs 18 (failed under two clock taps) and 21 (passed)
    * - P6
      - Bank clock pins at 261 to 281.5 ps at SS (+20 to +40 ps on the mean): their buffers
        hang on head nets, and the balance pushed all heads. The accumulator banks' inputs took
@@ -247,7 +248,7 @@ row and completion exactly once) are active in all bench runs.
      - moderate
      - Per-head groups (P3), so a bank's buffer moves only with the head whose registers
        feed it.
-     - run 18's hold cells by class (bank inputs)
+     - runs 18 and 21's hold cells by class (bank inputs: 163 and 190)
    * - P7
      - The spare groups hold 21 cells, the tie cell included, so 798 in all, not 760.
      - minor
@@ -257,7 +258,7 @@ row and completion exactly once) are active in all bench runs.
      - Four balance rounds can add up to four buffers, nine levels, not the plan's six.
      - minor
      - The plan states nine as the bound and the report gives the measured deepest level.
-     - run 18's clock report
+     - runs 18 and 21's clock reports
    * - P9
      - The balance's BUFx2 step is 25.6 to 31.9 ps at SS, used for deficits of 8 to 22 ps, so
        a pushed group overshoots; the worst group was +17 ps against the pre-balance mean.
@@ -265,11 +266,12 @@ row and completion exactly once) are active in all bench runs.
      - Only deficits above 13 ps are pushed. A late group's leaf buffers are sized up instead of
        moving its gate: pulling a gate past its tap moved it 40 to 70 ps and the rounds did not
        settle (run 16, trial t8).
-     - run 16 trial t8; run 18's clock report
+     - run 16 trial t8; runs 18 and 21's clock reports
    * - P10
      - Congestion from the grid change not shown: 555 of release 1.1's 564 full gcells and
        2,455 of its 2,556 above 90% lie over the banks.
      - minor
      - Checked by global route on the trial's tree: 109 full gcells with M6 halved over the
        bank band (514 with the full grid), above 90% 2,923.
-     - run 16 trials t3 and t3b; run 18's target report
+     - run 16 trials t3 and t3b; runs 18 and 21's target reports: 121 and 64 full gcells, 2,094
+       and 2,220 above 90% (open in ``tb/pending``)
