@@ -43,8 +43,11 @@ locked one. What changed, each in the specification:
 - **Hold**: the kit's delay cells HB1 to HB4 serve hold repair alone; scan chains restitched by
   clock leaf after the tree (`flow/scan_reorder.tcl`).
 - **Grid** (`flow/pdn_bands.tcl`): over the tile banks every other M6 pair is taken out, keeping
-  the pairs nearest the banks' ends, and between the banks every pair stays; M6 starts 0.27 um higher so that a kept pair straddles two
-  gcell rows; one more M7 pair over each accumulator bank, each strap centred on a gcell boundary.
+  the pairs nearest the banks' ends, and between the banks every pair stays; M6 starts 0.27 um
+  higher so that a kept pair straddles two gcell rows; one more M7 pair over each accumulator bank, each strap centred on a gcell boundary.
+- **Power**: LVT clock leaves (SLVT trunk and taps), and in the ECO stage every flop with 80 ps
+  of setup slack at its output and 30 ps at its inputs swapped from L to R in one checked batch
+  (`flow/eco.tcl`), back to L where it drives a net over its slew limit.
 - **Spare cells** (`flow/spares.tcl`, listed by `scripts/list_spares.py`): 38 groups of 21 cells
   after global placement, within 25 um of every point of the core.
 - **Checks in `make signoff`**: the abstract against release 1.1's LEF
