@@ -189,8 +189,9 @@ Closed:
   release 1.1's, spares.
 - Releases 1.1 and 1.0 stay signed off (runs 13 and 15, run 11) and rebuild from this repository
   (`make release-1.1`, `make release-1.0`).
-- CI (`.ci/run`, `make ci`) passed at c9b73d4 from a clean clone with an empty HOME, in 17
-  minutes 55 seconds on this machine beside a release run (5eb33e5: 17 minutes).
+- CI (`.ci/run`, `make ci`) passed at a7d80bc from a clean clone with an empty HOME, in 15
+  minutes 38 seconds on this machine beside release 1.1's rebuild (c9b73d4: 17 minutes 55
+  seconds beside a release run).
 
 Open:
 - The integration notes compare release 1.2's views with release 1.1's figures as recorded from
