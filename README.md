@@ -153,7 +153,8 @@ ECO's patch and routing stages (837 nets routed, 149 check markers found and 0 l
 minutes). That rebuild follows run 12's path rather than run 13's from the global route on (250
 hold buffers there against 252), as run 12 did on another machine, so its layout is not run
 13's signed-off one: its ECO timing stage, unlike run 13's, added a hold buffer and routed the
-block again, and was still routing when this was written. Its sign-off was not run.
+block again, and that route was stopped unfinished at the end of the work on release 1.2. Its
+sign-off and views were not run.
 
 ## Release 1.0
 
