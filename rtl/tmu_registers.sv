@@ -53,19 +53,25 @@ module tmu_registers #(
   logic        shadow_clock;
   logic [52:0] shadow;
 
+  // The first match after a configuration reset only starts a round, so every copy that lands holds a
+  // capture that answered a request toggle made after the reset.
+  logic round_open;
+
   assign copy = acknowledge_seen == request;
 
   always_ff @(posedge cfg_clk) begin
     if (logic_reset) begin
       request <= 1'b0;
+      round_open <= 1'b0;
     end else if (copy) begin
       request <= !request;
+      round_open <= 1'b1;
     end
   end
 
   tmu_clock_gate u_shadow_gate (
     .clk       (cfg_clk),
-    .enable    (copy || core_in_reset || logic_reset),
+    .enable    ((copy && round_open) || core_in_reset || logic_reset),
     .scan_en   (scan_en),
     .gated_clk (shadow_clock)
   );
@@ -82,9 +88,10 @@ module tmu_registers #(
     end
   end
 
+  // A request is answered only where reg_ack can rise, so nothing acts without an acknowledge.
   logic answer;
 
-  assign answer = reg_req && !reg_ack;
+  assign answer = reg_req && !reg_ack && !port_reset;
 
   // ERROR COUNT CLEARS
   // A clear waits in clear_pending for the next request toggle and then rides that round in clear_sent,

@@ -21,14 +21,12 @@ module tmu_snapshot (
     .data_out (request_seen)
   );
 
-  assign capture = request_seen != acknowledge || logic_reset;
+  // The acknowledge follows the synchronized request through a core reset, so a reset neither answers a
+  // request nor starts a round, and each capture answers one request toggle.
+  assign capture = request_seen != acknowledge;
 
   always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= request_seen;
   end
 
   tmu_clock_gate u_hold_gate (
@@ -40,11 +38,7 @@ module tmu_snapshot (
 
   // The hold register changes only with the acknowledge toggle, so the register port copies settled data.
   always_ff @(posedge hold_clock) begin
-    if (logic_reset) begin
-      hold <= '0;
-    end else begin
-      hold <= status;
-    end
+    hold <= status;
   end
 
   // ERROR COUNT CLEARS
@@ -54,11 +48,7 @@ module tmu_snapshot (
   logic       captured;
 
   always_ff @(posedge hold_clock) begin
-    if (logic_reset) begin
-      clear_taken <= '0;
-    end else begin
-      clear_taken <= clear_sent;
-    end
+    clear_taken <= clear_sent;
   end
 
   always_ff @(posedge clk) begin

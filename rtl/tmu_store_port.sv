@@ -34,14 +34,19 @@ module tmu_store_port (
   logic [1:0]   output_slot;
 
   // A row in the skid register that was refused on the pins last cycle goes back out, and holds the unit.
+  // Once back out it stays on the pins, and holds the unit, until it transfers, so at most one later row
+  // passes a refused row.
   logic swap;
+  logic held;
+  logic block;
   logic advance;
   logic move;
 
   assign swap = skid_valid && !ready_seen;
-  assign advance = !swap && row_ready;
+  assign block = held && st_valid;
+  assign advance = !swap && !block && row_ready;
   assign move = swap || advance;
-  assign stall = swap;
+  assign stall = swap || block;
   assign store_waiting = st_valid || swap;
 
   always_ff @(posedge clk) begin
@@ -59,6 +64,16 @@ module tmu_store_port (
       st_valid <= 1'b1;
     end else begin
       st_valid <= st_valid && !st_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset || logic_reset) begin
+      held <= 1'b0;
+    end else if (swap) begin
+      held <= 1'b1;
+    end else if (!st_valid || st_ready) begin
+      held <= 1'b0;
     end
   end
 

@@ -94,12 +94,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement, so scan_out is tied low in the RTL"
 
-# SIZE
-# The specification plans about 50,000 cells, so synthesis may hold 1.5 times that.
-[[goal]]
-figure = "logic_cells"
-max = 75000
-
 # REGISTER PORT WIDTH
 # The port is 32 bits wide, and the widest register (an error count) holds 16.
 [[allow]]

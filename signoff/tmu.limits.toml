@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000 (an estimate)
+cells = 50000                       # planned about 50,000 (an estimate); synthesis may hold 1.5 times it
 
 [limits]
 ir_drop_pct = 2.0                   # static drop per rail
