@@ -303,6 +303,27 @@ module tmu_tb;
   int cmp_ready_pct = 100;
   bit cmp_hold = 1'b0;
 
+  // st_ready high at every st_period-th edge after st_pattern_op registers, offset by st_phase,
+  // and low from st_quiet_from to st_quiet_to edges after it
+  op_record st_pattern_op = null;
+  int st_period = 2;
+  int st_phase = 0;
+  int st_quiet_from = 0;
+  int st_quiet_to = -1;
+  bit passing_checks = 1'b0;
+  bit reg_manual = 1'b0;                         // a test drives the register pins itself
+  bit rdata_watch = 1'b0;
+  logic [31:0] rdata_last = '0;
+
+  // refused store rows still waiting, in the order they reached the pins
+  typedef struct {
+    logic [3:0] tile;
+    logic [3:0] row;
+    row_t data;
+    int passed;
+  } refused_row_t;
+  refused_row_t refused_rows [$];
+
   // agent state
   bit ld_offering = 1'b0;
   bit ld_offer_real = 1'b0;
@@ -594,6 +615,7 @@ module tmu_tb;
   function automatic void core_flush();
     inflight.delete();
     store_pending.delete();
+    refused_rows.delete();
     outstanding = 0;
     while (load_queue.size() > 0 && load_queue[0].registered)
       void'(load_queue.pop_front());
@@ -741,6 +763,37 @@ module tmu_tb;
     end
   endfunction
 
+  // ROWS PASSING A REFUSED ROW
+  // Rows reach the pins first in the order they were read, so a row that transfers passes every waiting
+  // row that reached the pins before it. At most one may pass a refused row.
+  function automatic void check_passing(bit transfer, bit refused);
+    int match;
+    int passed_end;
+    match = -1;
+    foreach (refused_rows[i])
+      if (match < 0 && refused_rows[i].tile == st_tile && refused_rows[i].row == st_row
+          && refused_rows[i].data == st_data)
+        match = i;
+    if (transfer) begin
+      passed_end = (match < 0) ? refused_rows.size() : match;
+      for (int i = 0; i < passed_end; i++) begin
+        refused_rows[i].passed++;
+        if (refused_rows[i].passed > 1)
+          fail($sformatf("%0d later rows transferred ahead of refused row %0d of tile %0d",
+                         refused_rows[i].passed, refused_rows[i].row, refused_rows[i].tile));
+      end
+      if (match >= 0)
+        refused_rows.delete(match);
+    end else if (refused && match < 0) begin
+      refused_row_t entry;
+      entry.tile = st_tile;
+      entry.row = st_row;
+      entry.data = st_data;
+      entry.passed = 0;
+      refused_rows.push_back(entry);
+    end
+  endfunction
+
   // COMPLETION
   function automatic void accept_completion();
     op_record op;
@@ -872,7 +925,12 @@ module tmu_tb;
     end
 
     // store receiver
-    if (st_pulse)
+    if (st_pattern_op != null) begin
+      int offset;
+      offset = st_pattern_op.registered ? next_edge - st_pattern_op.reg_edge : -1;
+      st_ready = offset > 0 && !(offset >= st_quiet_from && offset <= st_quiet_to)
+                 && (offset - st_phase) % st_period == 0;
+    end else if (st_pulse)
       st_ready = st_valid_last && !st_ready_last;
     else if (st_refuse_armed || st_refuse_left > 0) begin
       if (st_refuse_armed && st_valid && st_tile == st_refuse_tile && st_row == st_refuse_row) begin
@@ -909,6 +967,8 @@ module tmu_tb;
                cmp_transfer ? $sformatf(" completion %0d error %0d", cmp_id, cmp_error) : "");
     if (load_transfer)
       accept_load_row(next_edge);
+    if (passing_checks && core_started)
+      check_passing(store_transfer, st_valid && !st_ready);
     if (store_transfer)
       accept_store_row(edge_count);
     if (cmp_transfer)
@@ -1032,6 +1092,16 @@ module tmu_tb;
     end
     if (cfg_closed && reg_ack)
       fail("reg_ack high in the configuration reset window");
+
+    // reg_rdata changes only with an acknowledge, or to 0 in a configuration reset
+    if (rdata_watch && cfg_started && reg_rdata !== rdata_last && !reg_ack
+        && !(reg_rdata === '0 && (cfg_low_edges > 0 || cfg_closed)))
+      fail($sformatf("reg_rdata changed from %0h to %0h without reg_ack", rdata_last, reg_rdata));
+    rdata_last = reg_rdata;
+    if (reg_manual) begin
+      reg_ack_last = reg_ack;
+      return;
+    end
 
     // acknowledge
     present_next = 1'b0;
@@ -2338,6 +2408,263 @@ module tmu_tb;
     $display("FIGURE tdp_cycles %0d", dot_spacing_max);
   endtask
 
+  // STORE ROW ORDER UNDER PERIODIC BACK-PRESSURE
+  // Scenario 0: STORE, ZERO and STORE of one register tile. 1: STOREs of five tiles back to back.
+  // 2: STORE, ZERO and STORE of an accumulator. 3: STORE, DOT and STORE of an accumulator.
+  // 4: three STOREs of one register tile. 5 to 7: STOREs of an accumulator with register tile
+  // STOREs and a ZERO between. Each row is checked against the STORE it belongs to in order, and no
+  // more than one later row may pass a refused row.
+  task automatic store_order_case(int scenario, int period, int phase, int quiet_from, int quiet_to);
+    op_record first;
+    logic [3:0] tile;
+    tile = (scenario == 2 || scenario >= 5) ? 4'd8 : (scenario == 3) ? 4'd9 : 4'd1;
+    load(tile, (scenario == 2 || scenario == 3 || scenario >= 5) ? 2 : 0, 1'b1);
+    wait_idle();
+    first = new_op(OP_STORE, tile);
+    st_period = period;
+    st_phase = phase;
+    st_quiet_from = quiet_from;
+    st_quiet_to = quiet_to;
+    st_pattern_op = first;
+    push_op(first);
+    case (scenario)
+      0, 2: begin
+        zero(tile);
+        store(tile);
+      end
+      1:
+        for (int next = 2; next <= 5; next++)
+          store(4'(next));
+      3: begin
+        dot(tile, 3'd2, 3'd3, 1'b1, 1'b0);
+        store(tile);
+      end
+      5: begin
+        store(4'd1);
+        store(4'd2);
+        zero(tile);
+        store(4'd3);
+        store(tile);
+      end
+      6: begin
+        zero(tile);
+        store(4'd1);
+        store(4'd2);
+        store(tile);
+      end
+      7: begin
+        store(4'd9);
+        zero(tile);
+        store(4'd9);
+        store(tile);
+      end
+      default: begin
+        store(tile);
+        store(tile);
+      end
+    endcase
+    wait_idle();
+    st_pattern_op = null;
+    if (refused_rows.size() != 0)
+      fail($sformatf("%0d refused store rows never transferred", refused_rows.size()));
+  endtask
+
+  task automatic test_store_order();
+    steady_knobs();
+    passing_checks = 1'b1;
+    load_all();
+    wait_idle();
+
+    // st_ready high at even edges from the first STORE's registration, low from edge 33 to 49
+    store_order_case(0, 2, 0, 33, 49);
+
+    for (int scenario = 0; scenario < 8; scenario++)
+      for (int period = 2; period <= 6; period += 2)
+        for (int phase = 0; phase < period; phase++) begin
+          store_order_case(scenario, period, phase, 0, -1);
+          if (scenario != 1 && scenario != 4)
+            store_order_case(scenario, period, phase, 20 + 4 * phase, 36 + 4 * phase);
+        end
+    passing_checks = 1'b0;
+  endtask
+
+  // STATUS ACROSS A CORE RESET
+  // A core reset with no operations queued behind it.
+  task automatic core_reset_bare(int cycles);
+    core_reset_left = cycles;
+    wait (rst_n == 1'b0);
+    while (core_reset_left > 0 || !rst_n || core_closed)
+      @(posedge clk);
+  endtask
+
+  // STATUS is read back to back across a long core reset while a DOT runs. Until the pin rises a read
+  // returns the old shadow (with core_reset in the first cycle after it sets) or 0x6, and 0x6 once
+  // it has returned 0x6.
+  task automatic status_across_reset(int delay);
+    realtime fall_at;
+    realtime rise_at;
+    logic [31:0] old_value;
+    bit pinned;
+    bit done;
+    dot(4'd8, 3'd0, 3'd1, 1'b1, 1'b0);
+    while (current_op == null || current_op.code != OP_DOT || !current_op.registered)
+      @(posedge clk);
+    wait_cycles(SETTLE_CYCLES);
+    reg_read(ADDR_STATUS, old_value);
+    if (old_value !== (STATUS_BUSY | STATUS_ENABLE | 32'h10))
+      fail($sformatf("STATUS read %0h before the core reset, with a DOT running", old_value));
+    fall_at = 0.0;
+    rise_at = 0.0;
+    pinned = 1'b0;
+    done = 1'b0;
+    fork
+      begin
+        wait_cycles(delay);
+        core_reset_left = 150;
+        wait (rst_n == 1'b0);
+        fall_at = $realtime;
+        wait (rst_n == 1'b1);
+        rise_at = $realtime;
+      end
+      while (!done) begin
+        reg_request request;
+        request = make_request(1'b0, ADDR_STATUS, '0);
+        reg_queue.push_back(request);
+        while (!request.done)
+          @(posedge cfg_clk);
+        if (fall_at == 0.0 || request.ack_at < fall_at)
+          old_value = request.rdata;
+        else if (rise_at == 0.0 || request.ack_at < rise_at) begin
+          if (!request.rdata[2])
+            fail($sformatf("STATUS read %0h %0.1f ns into a core reset, with MODE.enable 1",
+                           request.rdata, request.ack_at - fall_at));
+          else if (request.rdata == 32'h6)
+            pinned = 1'b1;
+          else if (pinned || (request.rdata != old_value && request.rdata != (old_value | STATUS_CORE_RESET)))
+            fail($sformatf("STATUS read %0h %0.1f ns into a core reset, old shadow %0h",
+                           request.rdata, request.ack_at - fall_at, old_value));
+        end else
+          done = 1'b1;
+      end
+    join
+    if (!pinned)
+      fail("STATUS never read 0x6 in a core reset of 150 cycles");
+    while (!core_started || core_closed)
+      @(posedge clk);
+  endtask
+
+  // After a short core reset, a count clear must leave the old count in every read within
+  // CLEAR_OLD_NS of its acknowledge, which one round of the copy loop gives.
+  task automatic clear_after_short_reset(int cycles, int delay);
+    logic [31:0] old [3];
+    realtime ack_at [3];
+    wait_cycles(delay);
+    core_reset_bare(cycles);
+    settle();
+    count_events(0, 3);
+    settle();
+    for (int index = 0; index < 3; index++) begin
+      old[index] = count_model(index);
+      ack_at[index] = 0.0;
+    end
+    if (old[0] != 3)
+      fail($sformatf("ERR_OP model %0d after three illegal operations", old[0]));
+    read_exact(old);
+    clear_write(0, ack_at[0]);
+    watch_clears(3'b001, old, ack_at);
+  endtask
+
+  task automatic test_status_reset();
+    steady_knobs();
+    load_all();
+    wait_idle();
+    for (int trial = 0; trial < 8; trial++)
+      status_across_reset(5 * trial);
+    wait_idle();
+    for (int cycles = 4; cycles <= 10; cycles++)
+      for (int delay = 0; delay < 24; delay += 3)
+        clear_after_short_reset(cycles, delay);
+    wait_cycles(SETTLE_CYCLES);
+    read_expect(ADDR_STATUS, STATUS_ENABLE);
+    load(4'd3);
+    store(4'd3);
+  endtask
+
+  // REGISTER REQUEST AT A CONFIGURATION RESET
+  // A request is presented on the pins first at the given cfg_clk edge after cfg_rst_n falls and held
+  // until reg_ack. Accumulator ZEROs are offered back to back, so op_ready must stay high from the
+  // fall to the edge that raises that acknowledge, and reg_rdata may change only with it.
+  task automatic request_at_reset(int kind, int edge_after_fall);
+    realtime fall_at;
+    realtime ack_at;
+    realtime low_at [$];
+    int low_edges;
+    bit watching;
+    for (int i = 0; i < 160; i++)
+      zero(4'(8 + i % 2));
+    while (outstanding == 0)
+      @(posedge clk);
+    wait_cycles(10);
+    reg_manual = 1'b1;
+    rdata_watch = 1'b1;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(negedge clk);
+        if (watching && !op_ready)
+          low_at.push_back($realtime);
+      end
+      begin
+        @(negedge cfg_clk);
+        cfg_reset_left = 5;
+        wait (cfg_rst_n == 1'b0);
+        fall_at = $realtime;
+        for (int edge_number = 1; edge_number < edge_after_fall; edge_number++)
+          @(negedge cfg_clk);
+        reg_req = 1'b1;
+        reg_write = kind == 0;
+        reg_addr = (kind == 0) ? ADDR_MODE : ADDR_STATUS;
+        reg_wdata = 32'h0;
+        do
+          @(negedge cfg_clk);
+        while (!(reg_ack && !cfg_closed));
+        ack_at = $realtime - cfg_period_ns / 2.0;
+        watching = 1'b0;
+        if (kind == 0) begin
+          model.register_write(ADDR_MODE, 32'h0);
+          mode_zero_since = edge_count;
+          mode_zero_pending = 1'b1;
+        end
+        reg_req = 1'b0;
+      end
+    join
+    low_edges = 0;
+    foreach (low_at[i])
+      if (low_at[i] < ack_at + period_ns)
+        low_edges++;
+    if (low_edges != 0)
+      fail($sformatf("op_ready low at %0d edges between a configuration reset and the acknowledge of a request presented at its edge %0d",
+                     low_edges, edge_after_fall));
+    @(negedge cfg_clk);
+    reg_manual = 1'b0;
+    reg_ack_hold = 1'b0;
+    if (kind == 0)
+      reg_write_word(ADDR_MODE, 32'h1);
+    wait_idle();
+    rdata_watch = 1'b0;
+  endtask
+
+  task automatic test_port_reset();
+    steady_knobs();
+    wait_cycles(SETTLE_CYCLES);
+    for (int kind = 0; kind < 2; kind++)
+      for (int edge_number = 1; edge_number <= 6; edge_number++)
+        request_at_reset(kind, edge_number);
+    read_expect(ADDR_MODE, 32'h1);
+    load(4'd3);
+    store(4'd3);
+  endtask
+
   // RUN
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -2362,6 +2689,9 @@ module tmu_tb;
       "cfg_reset": test_cfg_reset();
       "registers": test_registers();
       "workload": test_workload();
+      "store_order": test_store_order();
+      "status_reset": test_status_reset();
+      "port_reset": test_port_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
