@@ -247,15 +247,18 @@ Issue and completion (core)
    op_ready then stays low once all completion entries are reserved.
 
 Load (L1)
-   Send exactly 16 rows for each LOAD, in the order of the LOADs, each tagged with the
-   LOAD's tile and its row number. Rows of a tile may come in any order. Raise ld_valid
-   without waiting for ld_ready and hold the row until it transfers, because ld_ready is
-   high only for single cycles at the end of a LOAD.
+   Send exactly 16 rows for each LOAD with op_tile below 10, in the order of the LOADs, each
+   tagged with the LOAD's tile and its row number. Send none for a LOAD with op_tile 10 or
+   more, which is illegal and takes no row. Rows of a tile may come in any order. Raise
+   ld_valid without waiting for ld_ready and hold the row until it transfers, because
+   ld_ready is high only for single cycles at the end of a LOAD.
 
 Store (L1)
-   Take rows in any order, using st_tile and st_row. After a refusal the next cycle can
-   show a different row, and the refused row comes back within two cycles. st_ready may be
-   low for any time, and it may depend on st_valid.
+   Place rows by st_tile and st_row. After a refusal the next row can transfer ahead of
+   the refused row, which comes back within two cycles and then stays until it is taken. st_ready may be
+   low for any time and may depend on st_valid, but it must not wait for a load row to
+   transfer, because a LOAD takes no row while a row of an earlier STORE is still in the
+   store path.
 
 Register port (configuration bus)
    Follow the request and acknowledge protocol on cfg_clk, with 2.5 ns of the 5 ns period

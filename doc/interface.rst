@@ -352,16 +352,20 @@ registered, so the first row of a LOAD registered at E can transfer at E+2 at th
 earliest.
 
 - ld_ready is low while no LOAD is current. A row offered earlier waits at the port.
-- A LOAD takes 16 transfers, whatever their tags. The L1 must send 16 rows
-  for each LOAD, in the order of the LOADs. The rows of the next LOAD may be offered as
-  soon as the previous LOAD's 16 have transferred, and they wait until their LOAD is
-  current.
-- ld_ready is never high when the current LOAD cannot take a row. With one row left it is
-  never high in two consecutive cycles.
-- Register tile LOAD: up to one row per cycle. Accumulator LOAD: ld_ready is high at most
-  one cycle in any four.
+- A LOAD takes 16 transfers, whatever their tags. The L1 must send 16 rows for each LOAD
+  with op_tile below 10, in the order of the LOADs, and none for a LOAD with op_tile 10 or
+  more. The rows of the next LOAD may be offered as soon as the previous LOAD's 16 have
+  transferred, and they wait until their LOAD is current.
+- ld_ready is never high when the current LOAD cannot take a row.
+- For a register tile LOAD registered at edge E, ld_ready is high in every cycle from edge
+  E+1 while two or more rows are left, and in every second cycle while one row is left. For
+  an accumulator LOAD it is high in every fourth cycle from edge E+1, whether or not the L1
+  uses those cycles. Both apply only while no hold of the next bullet keeps ld_ready low.
 - ld_ready is low while a row of an earlier STORE is still in the store path, and, for an
-  accumulator LOAD, until all earlier DOT write-backs have drained.
+  accumulator LOAD, until all earlier DOT write-backs have drained. It rises again at the
+  first edge after the last such store row transfers, and for an accumulator LOAD at the
+  eighth edge after edge L of the last earlier DOT, or sooner if a ZERO cancels that DOT's
+  write-backs. A row can transfer from the next edge on.
 - Rows may arrive in any order. A row with a wrong ld_tile is dropped and a repeated ld_row
   is written again, as given in the specification, section LOAD end and faulty rows.
 
@@ -385,9 +389,12 @@ at once. A register tile row follows every cycle and an accumulator row every fo
   after its refusal. This is the exception to the first handshake rule, and the L1 must
   not assume that the row it refused is offered again in the next cycle.
 - A row that has transferred is not offered again.
-- After back-pressure the rows of a STORE can leave in any order, and the last rows of one
-  STORE can interleave with the first rows of the next. Each row carries its st_tile
-  and st_row, and each row of a STORE transfers once.
+- After back-pressure at most one later row transfers ahead of a refused row. A refused
+  row that comes back stays on the pins until it transfers, and no new row is offered
+  meanwhile. So neighbouring rows can trade places, and the last row of one STORE can
+  follow the first row of the next. Each row carries its st_tile and st_row, and each row
+  of a STORE transfers once. A row never transfers ahead of the row of an earlier STORE
+  with the same st_tile and st_row.
 - st_ready may depend on st_valid, since no path inside the unit runs from st_ready to an
   output without a flop.
 
@@ -435,8 +442,10 @@ change close to an edge can be taken one edge later.
   edge 3 on. A transfer can still complete at edges 1 to 3. It is accepted and then
   aborted with everything else, so an operation registered then never completes and a load row taken
   then is lost.
-- After the pin rises, the handshake outputs stay low through the cycle that starts at edge
-  3. They can rise at edge 4 at the earliest, so the first transfer can complete at edge 5.
+- After the pin rises, the handshake outputs stay low through the cycle that starts at
+  edge 3. op_ready rises at edge 4 unless a hold applies, and reg_ack rises at edge 4 for a
+  request held through the reset. An operation or register request held through the reset
+  therefore completes its handshake at edge 5.
 - Inputs of the ports in reset have no effect from edge 4 after the fall until the ports
   open again. A valid held high from the end of the reset is taken in the first cycle in
   which the unit's ready is high.
@@ -494,21 +503,24 @@ Requests that meet
      - registered once every access of the current operation is made or set up. It makes
        no bank access until the stall ends, and op_ready stays low behind it
    * - store rows after st_ready back-pressure
-     - the order is free. Each row transfers once with its st_tile and st_row, and rows of
-       consecutive STOREs can interleave
+     - at most one later row transfers ahead of a refused row, so the last row of a STORE
+       can follow the first row of the next. Each row transfers once with its st_tile and
+       st_row, and never ahead of the row of an earlier STORE with the same tags
    * - completions of a short operation behind a long one
      - returned in issue order. A ZERO or an illegal operation after a DOT completes after
        the DOT
    * - register access during a core reset
-     - completes normally. STATUS reads 0x0000_0006 (0x0000_0002 while MODE.enable is 0)
-       and the counts read 0, as given in the specification, section Registers. A MODE
-       write takes effect in the core once its reset ends, and a count clear acts shortly
-       after it ends
+     - completes normally. STATUS reads the old shadow until STATUS.core_reset sets, then
+       0x0000_0006 (0x0000_0002 while MODE.enable is 0), and the counts read 0, as given in
+       the specification, section Registers. A MODE write takes effect in the core once
+       its reset ends. A count clear that the core takes in the reset leaves the count
+       cleared by the reset, and one taken after it acts as usual
    * - register request during a configuration reset
-     - not acknowledged while reg_ack is held low. A request still held when the port
-       opens is then performed. A write acknowledged at edges 1 to 3 after the fall is
-       lost to the reset values. A count clear written close to the fall may act or be
-       dropped, whether or not it is acknowledged
+     - acknowledged and performed only if reg_ack rises at edge 1 or 2 after the fall, and
+       a write performed there is lost to the reset values. A request first sampled at
+       edge 3 or later has no effect while reg_ack is held low. One still held when the
+       port opens is then performed once. A count clear written close to the fall may act
+       or be dropped
    * - read of a count while it changes
      - returns either the old or the new value, never a mix. A change is seen within the
        delay given in the specification, section Registers

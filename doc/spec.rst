@@ -324,17 +324,28 @@ to the st_valid flop, and to nothing else. The 520 payload flops use only regist
 information. At each edge, in priority order:
 
 1. Swap. If S holds a refused row (skid_valid and not ready_seen), O takes S and S takes
-   O (skid_valid takes st_valid). st_valid is set.
-2. Advance. Otherwise, if a new row arrives from the store pipeline, O takes it and S
-   takes O (skid_valid takes st_valid). st_valid is set.
+   O (skid_valid takes st_valid). st_valid is set, and so is held, which marks a row
+   brought back to O.
+2. Advance. Otherwise, if a new row arrives from the store pipeline and no held row waits
+   in O (held and st_valid), O takes it and S takes O (skid_valid takes st_valid).
+   st_valid is set.
 3. Hold. Otherwise O keeps its row, skid_valid is cleared, and st_valid becomes st_valid
-   and not st_ready.
+   and not st_ready. held is cleared at the edge at which O's row transfers, or with O
+   empty.
 
 After a swap or an advance, S holds the row that O showed in the cycle before, and
 ready_seen says whether that row was taken, so a refused row returns to O from S. A
-refused single row simply stays in O with st_valid high.
+refused single row simply stays in O with st_valid high. A row that a swap brings back
+stays in O until it transfers, apart from further swaps with the one row in S, and no new
+row enters meanwhile. So at most one later row transfers ahead of a refused row, whatever
+the pattern of st_ready. The rows of a STORE therefore leave in order apart from
+neighbours that trade places, and the last row of a STORE can follow the first row of the
+next one. Rows with the same st_tile and st_row from two STOREs lie at least 15 rows apart
+in the store path, so they always transfer in the order of their STOREs, whatever
+operations come between.
 
-The stall is the swap condition, one cycle after st_ready falls. While it holds, the
+The stall is the swap condition, one cycle after st_ready falls, or a held row waiting in
+O. While it holds, the
 sequencer, all tile-bank accesses and accumulator reads, the bank data registers, the
 zero-flag updates and the store-path stages ahead of O keep their state. The only move is
 a waiting first access, which may enter an empty S0. This holds back the next operation's
@@ -379,6 +390,9 @@ faulty row cannot hang the unit. For each transfer:
 - If ld_row was already written by this LOAD, the row is written again, the last write
   wins and ERR_REPEAT counts it.
 - Otherwise the row is written.
+
+ERR_TAG and ERR_REPEAT count a row in the cycle after it transfers, from its tags in the
+south input register. The count of a row that transfers at edge a changes at edge a+1.
 
 A LOAD with any dropped or repeated transfer completes with cmp_error set. Rows that the
 LOAD never wrote keep their previous contents, and an accumulator word keeps its zero flag
@@ -448,21 +462,32 @@ synchronized acknowledge the configuration side copies the hold register into it
 and toggles the request again. A read returns the shadow at once, so it never sees a
 half-updated count.
 
-In the worst case a change in the core just misses a capture. It then waits for the
-acknowledge of that round to reach ``cfg_clk`` and for one more round (request into
-``clk``, acknowledge into ``cfg_clk``). Each of these crossings takes up to three edges of
-its destination clock, or four when the first synchronizer stage samples late. A change is
-therefore seen by any read that starts at least 4 ``clk`` cycles plus 8 ``cfg_clk``
-cycles (44 ns) after it. A configuration reset clears the shadow, and until the first
-copy lands STATUS (apart from core_reset) and the counts read 0.
+A read is made at the ``cfg_clk`` edge at which reg_ack rises, and the delays below count
+to that edge. In the worst case a change in the core just misses a capture. It then waits
+for the acknowledge of that round to reach ``cfg_clk`` and for one more round (request
+into ``clk``, acknowledge into ``cfg_clk``). Each of these crossings takes up to three
+edges of its destination clock, or four when the first synchronizer stage samples late. A
+change is therefore seen by any read made at least 4 ``clk`` cycles plus 8 ``cfg_clk``
+cycles (44 ns) after it.
+
+The hold register changes only at a capture that answers a request toggle, and the
+acknowledge follows the synchronized request through a core reset, so one round is in
+the loop at any time and the figures above hold across resets. A configuration reset
+clears the shadow and restarts the loop. The first match after it only toggles the
+request, so the first copy that lands holds a capture made after the reset, and until
+then STATUS (apart from core_reset) and the counts read 0. From that copy on the 44 ns
+figure holds again.
 
 STATUS.core_reset comes from a separate synchronizer of the core's reset state, and reads
-complete while it is set. A read in the first ``cfg_clk`` cycle after it sets can still
-return the old shadow. From then on the shadow is held at no counts, nothing busy or in
-use, and the enable of MODE itself, until the first copy after the core leaves reset.
-While it is held, STATUS reads
-0x0000_0006 (0x0000_0002 while MODE.enable is 0) and the counts read 0. A core reset
-shorter than one ``cfg_clk`` cycle may not show in STATUS.core_reset at all.
+complete while it is set. The loop runs on through a core reset, and its captures there
+hold the core's reset state. A capture made in the reset comes at least one ``clk`` cycle
+after the reset state changes, so its acknowledge reaches ``cfg_clk`` no sooner than
+STATUS.core_reset sets, and until then reads return the old shadow. A read in the first
+``cfg_clk`` cycle after it sets can still return the old shadow. From then on the shadow
+is held at no counts, nothing busy or in use, and the enable of MODE itself, until the
+first copy after the core leaves reset. While it is held, STATUS reads 0x0000_0006
+(0x0000_0002 while MODE.enable is 0) and the counts read 0. A core reset shorter than one
+``cfg_clk`` cycle may not show in STATUS.core_reset at all.
 
 MODE.enable reaches the core through a two-flop synchronizer and is used only between
 operations, as hold (b) on op_ready. A running operation always finishes.
@@ -494,12 +519,12 @@ acknowledge. In the worst case the write's acknowledge comes one ``cfg_clk`` cyc
 copy edge, and the clear waits for the end of that round (4 ``clk`` plus 3 ``cfg_clk``
 cycles, the round less the cycle already gone). The round that carries the clear and the
 round after it take 4 ``clk`` plus 4 ``cfg_clk`` cycles each. The cleared count is
-therefore seen by any read that starts at least 12 ``clk`` cycles plus 11 ``cfg_clk``
+therefore seen by any read made at least 12 ``clk`` cycles plus 11 ``cfg_clk``
 cycles (66 ns) after the acknowledge. The clear itself acts in the core within 9 ``clk``
 plus 3 ``cfg_clk`` cycles (24 ns) of the acknowledge, so events in that time may be
 cleared with it. A round takes at least 2 ``clk`` plus 2 ``cfg_clk`` cycles, and two whole
 rounds lie between the acknowledge and the first shadow with the cleared count, so a read
-that starts less than 4 ``clk`` plus 4 ``cfg_clk`` cycles (23 ns) after the acknowledge
+made less than 4 ``clk`` plus 4 ``cfg_clk`` cycles (23 ns) after the acknowledge
 still returns a count captured before the clear.
 
 The bench's registers run reads each cleared count back to back from the cycle after the
@@ -514,25 +539,18 @@ consecutive cycles, the capture's cycle is known only within two, and the trial 
 either count. In RTL simulation 15 of the 18 trials were conclusive (ERR_OP 6, ERR_TAG 5,
 ERR_REPEAT 4).
 
-A core reset clears the counts and clear_taken and holds the acknowledge low, so the copy
-loop stops with its request unanswered. A clear written during a core reset, or still in
-flight when one starts, waits in clear_pending or clear_sent. When the core leaves reset
-it answers the waiting request at edge 4 after rst_n rises, the edge at which the
-handshake outputs may rise again, and the clear acts within 5 ``clk`` plus 4 ``cfg_clk``
-cycles (25 ns) of that edge. Events in that time may be cleared with it. A clear that
-meets a short reset in the middle of a round can be dropped instead, which leaves the
-count as if the clear had acted at edge 4. In every case the count holds no event from
-before the reset.
+A core reset clears the counts, and the copy loop runs on through it. A clear that the
+core takes while its logic is in reset does not act, because the reset has cleared the
+count already, and one taken after the reset acts as above, within 24 ns of its
+acknowledge. In every case the count holds no event from before the reset.
 
 A configuration reset empties clear_pending and clear_sent and so drops every clear that
 the core has not taken. The count then keeps its value, as if the write had not been made.
-Outside a core reset, a clear that has reached clear_sent is always taken first.
-clear_sent and the request toggle leave the same ``cfg_clk`` edge, each crossing path is
-bounded to 909 ps, and the core captures at the fourth ``clk`` edge after the toggle
-arrives at the latest, 4.55 ns after the copy edge in all. The reset changes clear_sent at
-a later ``cfg_clk`` edge, 5 ns after the copy edge at the earliest, which leaves 0.45 ns.
-A clear written during a core reset cannot be taken until the core leaves reset, so a
-configuration reset in that time always drops it.
+A clear that has reached clear_sent is always taken first. clear_sent and the request
+toggle leave the same ``cfg_clk`` edge, each crossing path is bounded to 909 ps, and the
+core captures at the fourth ``clk`` edge after the toggle arrives at the latest, 4.55 ns
+after the copy edge in all. The reset changes clear_sent at a later ``cfg_clk`` edge, 5 ns
+after the copy edge at the earliest, which leaves 0.45 ns.
 
 
 Clock domains and crossings
@@ -1229,6 +1247,20 @@ against the model. Its runs are:
      - three rounds of eight back-to-back dependent DOTs between loads and stores,
        printing ``FIGURE tdp_cycles N`` (the largest DOT spacing, 272) and giving the
        activity for power
+   * - store_order
+     - st_ready high at every second, fourth or sixth edge after a STORE registers, at
+       every phase and with a quiet stretch, on STORE, ZERO and STORE of one register
+       tile, STOREs of five tiles back to back, three STOREs of one tile, and STOREs of an
+       accumulator with a ZERO, a DOT or register tile STOREs between. Each refused row
+       may be passed by one later row at most
+   * - status_reset
+     - STATUS read back to back across a core reset of 150 cycles while a DOT runs, at
+       eight phases (the old shadow or 0x0000_0006, enable never 0), and a count clear
+       read back to back after core resets of 4 to 10 cycles at eight phases each
+   * - port_reset
+     - a MODE write and a STATUS read first presented at each of edges 1 to 6 after
+       cfg_rst_n falls and held to their acknowledge, with accumulator ZEROs offered back to
+       back: op_ready stays high until the acknowledge and reg_rdata changes only with it
 
 Assertions run in all runs:
 
