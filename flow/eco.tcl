@@ -153,12 +153,75 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
 
+# CLOCK BUFFERS BESIDE TRUNK TAPS
+# A trunk tap draws the largest current on its stretch of rail, and a clock buffer on the same rails adds to
+# it where the rail has no via near by. In run 22 a leaf (BUFx24) placed on the row above clktrunk_tap_2_0,
+# at the end of a 7 um row between two tile banks, took the drop on their shared VDD rail to 14.1 mV (limit
+# 14.0). Every other clock buffer or gate in the tap's row or a row beside it, within tap_distance um of it
+# along the row, is moved that far away on its own side, but not past the end of its row, and is legalized
+# with the edited cells below.
+set tap_distance 4.0
+set dbu [$block getDbUnitsPerMicron]
+set near [expr {round($tap_distance * $dbu)}]
+proc row_extent {block x y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      return [list [$box xMin] [$box xMax] [expr {[$box yMax] - [$box yMin]}]]
+    }
+  }
+  return {}
+}
+set moved {}
+foreach tap [$block getInsts] {
+  if {![string match clktrunk_tap_* [$tap getName]]} continue
+  set tap_box [$tap getBBox]
+  set tap_x [$tap_box xMin]
+  set tap_right [$tap_box xMax]
+  set tap_y [$tap_box yMin]
+  foreach inst [$block getInsts] {
+    if {$inst eq $tap || [$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![string match *_leaf_* $name] && ![string match clkbuf* $name] && ![string match clktrunk_* $name]
+        && ![string match ICG* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - $x}]
+    set extent [row_extent $block $x $y]
+    if {$extent eq ""} continue
+    lassign $extent row_left row_right row_height
+    if {abs($y - $tap_y) > $row_height} continue
+    if {$x < $tap_right && [$box xMax] > $tap_x} {
+      # Over or under the tap: moved to the far end of its row.
+      if {$row_right - $tap_right > $tap_x - $row_left} {
+        set new_x [expr {$row_right - $width}]
+      } else {
+        set new_x $row_left
+      }
+    } elseif {$x >= $tap_right && $x - $tap_right < $near} {
+      set new_x [expr {min($tap_right + $near, $row_right - $width)}]
+    } elseif {$x < $tap_x && $tap_x - [$box xMax] < $near} {
+      set new_x [expr {max($tap_x - $near - $width, $row_left)}]
+    } else {
+      continue
+    }
+    set new_x [expr {$row_left + (($new_x - $row_left) / 54) * 54}]
+    $inst setLocation $new_x $y
+    puts "eco moved $name from [expr {$x / double($dbu)}] to [expr {$new_x / double($dbu)}] um, away from [$tap getName]"
+    lappend moved $name
+  }
+}
+note tap_neighbours_moved [llength $moved]
+
 # VT SWAP
 # A cell's L, R and SL flavours share footprint and pins, so a swap changes no wire and the same parasitics
 # still hold. Each batch takes the data cells on the 50 worst paths below the setup margin that still have a
-# cell to swap one step faster (R to L, L to SL). A batch is undone unless it lowers the summed shortfall of
-# the endpoints below the margin without lowering the worst slack. The SLVT share stays two points below the
-# 32% limit of the final netlist.
+# cell to swap one step faster (R to L, L to SL), and the path's launch flop from L to SL where every path
+# it launches keeps flop_hold_reserve ps above the hold margin at FF. In run 22 the worst path's data cells
+# were all SLVT already. A batch is undone unless it lowers the summed shortfall of the endpoints below the
+# margin without lowering the worst setup slack, or if it takes the worst hold slack at FF below the margin.
+# The SLVT share stays two points below the 32% limit of the final netlist.
 proc slvt_share {block} {
   set cells 0
   set slvt 0
@@ -172,6 +235,16 @@ proc slvt_share {block} {
   return [expr {100.0 * $slvt / $cells}]
 }
 
+proc worst_hold_from {inst} {
+  set worst 1e9
+  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  foreach path_end [find_timing_paths -path_delay min -corner fast -through $outputs -group_path_count 1 \
+                      -endpoint_path_count 1] {
+    set worst [expr {min($worst, 1e12 * [$path_end slack])}]
+  }
+  return $worst
+}
+
 proc setup_shortfall {margin} {
   set sum 0.0
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
@@ -183,8 +256,10 @@ proc setup_shortfall {margin} {
 
 set db [ord::get_db]
 set vt_swaps 0
+set flop_hold_reserve 10
 for {set batch 1} {$batch <= 40} {incr batch} {
   set wns [sta::worst_slack -max -corner slow]
+  set hold_floor [expr {min([sta::worst_slack -min -corner fast], $hold_margin)}]
   if {$wns >= $setup_margin} break
   set shortfall [setup_shortfall $setup_margin]
   set share [slvt_share $block]
@@ -198,9 +273,13 @@ for {set batch 1} {$batch <= 40} {incr batch} {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [dict exists $swapped $inst]} continue
       set master [$inst getMaster]
-      if {[$master isSequential]} continue
       set name [$master getName]
-      if {[string match *_ASAP7_75t_R $name]} {
+      if {[$master isSequential]} {
+        if {[get_property $pin direction] ne "output" || $share >= $slvt_limit
+            || ![regexp {^(SDFH.*_ASAP7_75t_)L$} $name -> stem] || [string match spare_* [$inst getName]]
+            || [worst_hold_from $inst] < $hold_margin + $flop_hold_reserve} continue
+        set faster [$db findMaster ${stem}SL]
+      } elseif {[string match *_ASAP7_75t_R $name]} {
         set faster [$db findMaster [regsub {_R$} $name _L]]
       } elseif {[string match *_ASAP7_75t_L $name] && $share < $slvt_limit} {
         set faster [$db findMaster [regsub {_L$} $name _SL]]
@@ -218,7 +297,8 @@ for {set batch 1} {$batch <= 40} {incr batch} {
   set new_shortfall [setup_shortfall $setup_margin]
   puts [format "eco vt batch %d: %d cells on %d paths, slow wns %.1f -> %.1f ps, shortfall %.1f -> %.1f ps" \
     $batch [dict size $swapped] $paths $wns $new_wns $shortfall $new_shortfall]
-  if {$new_wns < $wns || $new_shortfall > $shortfall - 0.05} {
+  if {$new_wns < $wns || $new_shortfall > $shortfall - 0.05
+      || [sta::worst_slack -min -corner fast] < $hold_floor - 1e-13} {
     dict for {inst master} $swapped { $inst swapMaster $master }
     puts "eco vt batch $batch undone"
     break
@@ -388,6 +468,43 @@ if {$wns >= $power_margin} {
 }
 note power_vt_swaps [dict size $swapped]
 
+# SLEW
+# The driver of a net over its slew limit is sized up one step of its buffer or inverter ladder, up to three
+# times. In run 22 a placement repair buffer (BUFx10) drove 104 gates over 28 um, 0.329 ns at SS against 0.32.
+set ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set slew_start [llength [slew_violators]]
+set slew_sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [slew_violators] {
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> base flavour]} continue
+    foreach ladder $ladders {
+      set step [lsearch -exact $ladder $base]
+      if {$step < 0 || $step == [llength $ladder] - 1} continue
+      set bigger [$db findMaster [lindex $ladder [expr {$step + 1}]]$flavour]
+      if {$bigger eq "NULL"} continue
+      puts "eco slew: $name $base to [lindex $ladder [expr {$step + 1}]]"
+      $inst swapMaster $bigger
+      incr sized
+    }
+  }
+  incr slew_sized $sized
+  if {$sized == 0} break
+}
+note slew_sized $slew_sized
+puts "eco slew: violations $slew_start before, [llength [slew_violators]] after"
+
 # SETUP CELLS AND HOLD BUFFERS
 # On a routed database the setup repair stops with RSZ-0074, or crashes, as soon as it estimates a net with
 # a buffer added or removed, so what remains of setup is left to sizing. Vt swaps are left out here, where
@@ -410,7 +527,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $footprint} {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $footprint
+      || $name in $moved} {
     lappend edited $name
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
