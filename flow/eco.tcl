@@ -153,67 +153,6 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
 
-# CLOCK BUFFERS BESIDE TRUNK TAPS
-# A trunk tap draws the largest current on its stretch of rail, and a clock buffer on the same rails adds to
-# it where the rail has no via near by. In run 22 a leaf (BUFx24) placed on the row above clktrunk_tap_2_0,
-# at the end of a 7 um row between two tile banks, took the drop on their shared VDD rail to 14.1 mV (limit
-# 14.0). Every other clock buffer or gate in the tap's row or a row beside it, within tap_distance um of it
-# along the row, is moved that far away on its own side, but not past the end of its row, and is legalized
-# with the edited cells below.
-set tap_distance 4.0
-set dbu [$block getDbUnitsPerMicron]
-set near [expr {round($tap_distance * $dbu)}]
-proc row_extent {block x y} {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
-      return [list [$box xMin] [$box xMax] [expr {[$box yMax] - [$box yMin]}]]
-    }
-  }
-  return {}
-}
-set moved {}
-foreach tap [$block getInsts] {
-  if {![string match clktrunk_tap_* [$tap getName]]} continue
-  set tap_box [$tap getBBox]
-  set tap_x [$tap_box xMin]
-  set tap_right [$tap_box xMax]
-  set tap_y [$tap_box yMin]
-  foreach inst [$block getInsts] {
-    if {$inst eq $tap || [$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![string match *_leaf_* $name] && ![string match clkbuf* $name] && ![string match clktrunk_* $name]
-        && ![string match ICG* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    set width [expr {[$box xMax] - $x}]
-    set extent [row_extent $block $x $y]
-    if {$extent eq ""} continue
-    lassign $extent row_left row_right row_height
-    if {abs($y - $tap_y) > $row_height} continue
-    if {$x < $tap_right && [$box xMax] > $tap_x} {
-      # Over or under the tap: moved to the far end of its row.
-      if {$row_right - $tap_right > $tap_x - $row_left} {
-        set new_x [expr {$row_right - $width}]
-      } else {
-        set new_x $row_left
-      }
-    } elseif {$x >= $tap_right && $x - $tap_right < $near} {
-      set new_x [expr {min($tap_right + $near, $row_right - $width)}]
-    } elseif {$x < $tap_x && $tap_x - [$box xMax] < $near} {
-      set new_x [expr {max($tap_x - $near - $width, $row_left)}]
-    } else {
-      continue
-    }
-    set new_x [expr {$row_left + (($new_x - $row_left) / 54) * 54}]
-    $inst setLocation $new_x $y
-    puts "eco moved $name from [expr {$x / double($dbu)}] to [expr {$new_x / double($dbu)}] um, away from [$tap getName]"
-    lappend moved $name
-  }
-}
-note tap_neighbours_moved [llength $moved]
-
 # VT SWAP
 # A cell's L, R and SL flavours share footprint and pins, so a swap changes no wire and the same parasitics
 # still hold. Each batch takes the data cells on the 50 worst paths below the setup margin that still have a
@@ -520,6 +459,68 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 note hold_buffers [expr {[llength [$block getInsts]] - $count_setup}]
 restore_wires $block
+
+# CLOCK BUFFERS BESIDE TRUNK TAPS
+# A trunk tap draws the largest current on its stretch of rail, and a clock buffer on the same rails adds to
+# it where the rail has no via near by. In run 22 a leaf (BUFx24) placed on the row above clktrunk_tap_2_0,
+# at the end of a 7 um row between two tile banks, took the drop on their shared VDD rail to 14.1 mV (limit
+# 14.0). Every other clock buffer or gate in the tap's row or a row beside it, within tap_distance um of it
+# along the row, is moved that far away on its own side, but not past the end of its row, and is legalized
+# with the edited cells below. The moves come after the timing repairs, since the timer crashed on
+# the first query after a move.
+set tap_distance 4.0
+set dbu [$block getDbUnitsPerMicron]
+set near [expr {round($tap_distance * $dbu)}]
+proc row_extent {block x y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      return [list [$box xMin] [$box xMax] [expr {[$box yMax] - [$box yMin]}]]
+    }
+  }
+  return {}
+}
+set moved {}
+foreach tap [$block getInsts] {
+  if {![string match clktrunk_tap_* [$tap getName]]} continue
+  set tap_box [$tap getBBox]
+  set tap_x [$tap_box xMin]
+  set tap_right [$tap_box xMax]
+  set tap_y [$tap_box yMin]
+  foreach inst [$block getInsts] {
+    if {$inst eq $tap || [$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![string match *_leaf_* $name] && ![string match clkbuf* $name] && ![string match clktrunk_* $name]
+        && ![string match ICG* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - $x}]
+    set extent [row_extent $block $x $y]
+    if {$extent eq ""} continue
+    lassign $extent row_left row_right row_height
+    if {abs($y - $tap_y) > $row_height} continue
+    if {$x < $tap_right && [$box xMax] > $tap_x} {
+      # Over or under the tap: moved to the far end of its row.
+      if {$row_right - $tap_right > $tap_x - $row_left} {
+        set new_x [expr {$row_right - $width}]
+      } else {
+        set new_x $row_left
+      }
+    } elseif {$x >= $tap_right && $x - $tap_right < $near} {
+      set new_x [expr {min($tap_right + $near, $row_right - $width)}]
+    } elseif {$x < $tap_x && $tap_x - [$box xMax] < $near} {
+      set new_x [expr {max($tap_x - $near - $width, $row_left)}]
+    } else {
+      continue
+    }
+    set new_x [expr {$row_left + (($new_x - $row_left) / 54) * 54}]
+    $inst setLocation $new_x $y
+    puts "eco moved $name from [expr {$x / double($dbu)}] to [expr {$new_x / double($dbu)}] um, away from [$tap getName]"
+    lappend moved $name
+  }
+}
+note tap_neighbours_moved [llength $moved]
 
 # LEGALIZE THE NEW AND RESIZED CELLS
 set edited {}
