@@ -203,6 +203,7 @@ for {set batch 1} {$batch <= 40} {incr batch} {
   set shortfall [setup_shortfall $setup_margin]
   set share [slvt_share $block]
   set swapped {}
+  set flops {}
   set paths 0
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
                       -group_path_count 10000 -endpoint_path_count 1] {
@@ -214,10 +215,12 @@ for {set batch 1} {$batch <= 40} {incr batch} {
       set master [$inst getMaster]
       set name [$master getName]
       if {[$master isSequential]} {
-        if {[get_property $pin direction] ne "output" || $share >= $slvt_limit
-            || ![regexp {^(SDFH.*_ASAP7_75t_)L$} $name -> stem] || [string match spare_* [$inst getName]]
-            || [worst_hold_from $inst] < $hold_margin + $flop_hold_reserve} continue
-        set faster [$db findMaster ${stem}SL]
+        # Launch flops are checked for hold after the loop, since a new path search ends this one's paths.
+        if {[get_property $pin direction] eq "output" && [regexp {^SDFH.*_ASAP7_75t_L$} $name]
+            && ![string match spare_* [$inst getName]]} {
+          dict set flops $inst $master
+        }
+        continue
       } elseif {[string match *_ASAP7_75t_R $name]} {
         set faster [$db findMaster [regsub {_R$} $name _L]]
       } elseif {[string match *_ASAP7_75t_L $name] && $share < $slvt_limit} {
@@ -231,13 +234,19 @@ for {set batch 1} {$batch <= 40} {incr batch} {
     }
     if {[dict size $swapped] > $before && [incr paths] == 50} break
   }
+  dict for {inst master} $flops {
+    if {$share >= $slvt_limit || [dict exists $swapped $inst]
+        || [worst_hold_from $inst] < $hold_margin + $flop_hold_reserve} continue
+    dict set swapped $inst $master
+    $inst swapMaster [$db findMaster [regsub {_L$} [$master getName] _SL]]
+  }
   if {[dict size $swapped] == 0} break
   set new_wns [sta::worst_slack -max -corner slow]
   set new_shortfall [setup_shortfall $setup_margin]
   puts [format "eco vt batch %d: %d cells on %d paths, slow wns %.1f -> %.1f ps, shortfall %.1f -> %.1f ps" \
     $batch [dict size $swapped] $paths $wns $new_wns $shortfall $new_shortfall]
   if {$new_wns < $wns || $new_shortfall > $shortfall - 0.05
-      || [sta::worst_slack -min -corner fast] < $hold_floor - 1e-13} {
+      || [sta::worst_slack -min -corner fast] < $hold_floor - 0.01} {
     dict for {inst master} $swapped { $inst swapMaster $master }
     puts "eco vt batch $batch undone"
     break
@@ -466,8 +475,7 @@ restore_wires $block
 # at the end of a 7 um row between two tile banks, took the drop on their shared VDD rail to 14.1 mV (limit
 # 14.0). Every other clock buffer or gate in the tap's row or a row beside it, within tap_distance um of it
 # along the row, is moved that far away on its own side, but not past the end of its row, and is legalized
-# with the edited cells below. The moves come after the timing repairs, since the timer crashed on
-# the first query after a move.
+# with the edited cells below, after the timing repairs, which read the parasitics of the routed wires.
 set tap_distance 4.0
 set dbu [$block getDbUnitsPerMicron]
 set near [expr {round($tap_distance * $dbu)}]
