@@ -416,13 +416,31 @@ if {$wns >= $power_margin} {
 }
 note power_vt_swaps [dict size $swapped]
 
+# SETUP CELLS AND HOLD BUFFERS
+# On a routed database the setup repair stops with RSZ-0074, or crashes, as soon as it estimates a net with
+# a buffer added or removed, so what remains of setup is left to sizing. Vt swaps are left out here, where
+# they could pass the SLVT limit.
+keep_wires $block
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose
+set count_setup [llength [$block getInsts]]
+# The kit's delay cells (HB1 to HB4) are freed for hold repair alone: an HB4 gives about three BUFx2 of
+# delay at FF. They stay barred for every other repair, which would take them for weak buffers.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+note hold_buffers [expr {[llength [$block getInsts]] - $count_setup}]
+
 # SLEW
 # The driver of a net over its slew limit is sized up one step of its buffer or inverter ladder, up to three
-# times. In run 22 a placement repair buffer (BUFx10) drove 104 gates over 28 um, 0.329 ns at SS against 0.32.
+# times, and the load pins still over the limit are then moved behind a new buffer at their centre. In run
+# 22 a placement repair buffer (BUFx10) drove 104 gates over 28 um, 0.329 ns at SS against 0.32, and at the
+# far end the wire set the slew whatever the driver.
 set ladders {
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
+set dbu [$block getDbUnitsPerMicron]
 set slew_start [llength [slew_violators]]
 set slew_sized 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -451,22 +469,32 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$sized == 0} break
 }
 note slew_sized $slew_sized
-puts "eco slew: violations $slew_start before, [llength [slew_violators]] after"
 
-# SETUP CELLS AND HOLD BUFFERS
-# On a routed database the setup repair stops with RSZ-0074, or crashes, as soon as it estimates a net with
-# a buffer added or removed, so what remains of setup is left to sizing. Vt swaps are left out here, where
-# they could pass the SLVT limit.
-keep_wires $block
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose
-set count_setup [llength [$block getInsts]]
-# The kit's delay cells (HB1 to HB4) are freed for hold repair alone: an HB4 gives about three BUFx2 of
-# delay at FF. They stay barred for every other repair, which would take them for weak buffers.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-note hold_buffers [expr {[llength [$block getInsts]] - $count_setup}]
+set groups [dict create]
+foreach pin [slew_violators] {
+  if {[$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+  dict lappend groups [[$pin getNet] getName] $pin
+}
+set slew_buffers 0
+dict for {net_name pins} $groups {
+  set x 0.0
+  set y 0.0
+  set loads {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    lappend loads [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  }
+  set x [expr {$x / [llength $pins] / $dbu}]
+  set y [expr {$y / [llength $pins] / $dbu}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $net_name] -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  puts [format "eco slew: %d loads of %s behind a buffer at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+  incr slew_buffers
+}
+note slew_buffers $slew_buffers
+puts "eco slew: violations $slew_start before, [llength [slew_violators]] after"
 restore_wires $block
 
 # CLOCK BUFFERS BESIDE TRUNK TAPS
@@ -477,7 +505,6 @@ restore_wires $block
 # along the row, is moved that far away on its own side, but not past the end of its row, and is legalized
 # with the edited cells below, after the timing repairs, which read the parasitics of the routed wires.
 set tap_distance 4.0
-set dbu [$block getDbUnitsPerMicron]
 set near [expr {round($tap_distance * $dbu)}]
 proc row_extent {block x y} {
   foreach row [$block getRows] {
