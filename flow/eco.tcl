@@ -497,65 +497,53 @@ note slew_buffers $slew_buffers
 puts "eco slew: violations $slew_start before, [llength [slew_violators]] after"
 restore_wires $block
 
-# CLOCK BUFFERS BESIDE TRUNK TAPS
-# A trunk tap draws the largest current on its stretch of rail, and a clock buffer on the same rails adds to
-# it where the rail has no via near by. In run 22 a leaf (BUFx24) placed on the row above clktrunk_tap_2_0,
-# at the end of a 7 um row between two tile banks, took the drop on their shared VDD rail to 14.1 mV (limit
-# 14.0). Every other clock buffer or gate in the tap's row or a row beside it, within tap_distance um of it
-# along the row, is moved that far away on its own side, but not past the end of its row, and is legalized
-# with the edited cells below, after the timing repairs, which read the parasitics of the routed wires.
-set tap_distance 4.0
-set near [expr {round($tap_distance * $dbu)}]
-proc row_extent {block x y} {
+# CLOCK LEAVES OVER TRUNK TAPS
+# A trunk tap draws the largest current on its stretch of rail, and a leaf buffer in the row above or below,
+# over the same sites, draws from the same rail. In run 22 a BUFx24 leaf over clktrunk_tap_2_0, at the end
+# of a 7 um row between two tile banks whose rail is fed from its west end, took the drop there to 14.1 mV
+# on VDD (limit 14.0). Such a leaf moves one row farther from the tap, at the same x, onto rails of its
+# own, and the cells it then overlaps are freed for the legalizer. This is done after the timing repairs,
+# which read the parasitics of the routed wires. Trials on run 22 that moved the leaf along its row instead
+# lost 7 ps of setup on the paths it launches, and with two gates near taps moved too, which routes a trunk
+# net again, 11.5 ps.
+proc row_at {block x y} {
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
-      return [list [$box xMin] [$box xMax] [expr {[$box yMax] - [$box yMin]}]]
-    }
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} { return $row }
   }
-  return {}
+  return NULL
 }
 set moved {}
+set leaves_moved 0
 foreach tap [$block getInsts] {
   if {![string match clktrunk_tap_* [$tap getName]]} continue
   set tap_box [$tap getBBox]
-  set tap_x [$tap_box xMin]
-  set tap_right [$tap_box xMax]
-  set tap_y [$tap_box yMin]
   foreach inst [$block getInsts] {
-    if {$inst eq $tap || [$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![string match *_leaf_* $name] && ![string match clkbuf* $name] && ![string match clktrunk_* $name]
-        && ![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match *_leaf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     set box [$inst getBBox]
+    if {[$box xMin] >= [$tap_box xMax] || [$box xMax] <= [$tap_box xMin]} continue
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set step [expr {[$box yMin] - [$tap_box yMin]}]
+    if {abs($step) != $height} continue
+    set row [row_at $block [$box xMin] [expr {[$box yMin] + $step}]]
+    if {$row eq "NULL" || [$box xMax] > [[$row getBBox] xMax]} continue
     set x [$box xMin]
-    set y [$box yMin]
-    set width [expr {[$box xMax] - $x}]
-    set extent [row_extent $block $x $y]
-    if {$extent eq ""} continue
-    lassign $extent row_left row_right row_height
-    if {abs($y - $tap_y) > $row_height} continue
-    if {$x < $tap_right && [$box xMax] > $tap_x} {
-      # Over or under the tap: moved to the far end of its row.
-      if {$row_right - $tap_right > $tap_x - $row_left} {
-        set new_x [expr {$row_right - $width}]
-      } else {
-        set new_x $row_left
-      }
-    } elseif {$x >= $tap_right && $x - $tap_right < $near} {
-      set new_x [expr {min($tap_right + $near, $row_right - $width)}]
-    } elseif {$x < $tap_x && $tap_x - [$box xMax] < $near} {
-      set new_x [expr {max($tap_x - $near - $width, $row_left)}]
-    } else {
-      continue
+    set y [[$row getBBox] yMin]
+    set old_y [$box yMin]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] != $y || [$other_box xMax] <= $x || [$other_box xMin] >= [$box xMax]} continue
+      lappend moved [$other getName]
     }
-    set new_x [expr {$row_left + (($new_x - $row_left) / 54) * 54}]
-    $inst setLocation $new_x $y
-    puts "eco moved $name from [expr {$x / double($dbu)}] to [expr {$new_x / double($dbu)}] um, away from [$tap getName]"
-    lappend moved $name
+    puts "eco moved [$inst getName] from y [expr {$old_y / 1000.0}] to [expr {$y / 1000.0}] um, off [$tap getName]"
+    lappend moved [$inst getName]
+    incr leaves_moved
   }
 }
-note tap_neighbours_moved [llength $moved]
+note tap_leaves_moved $leaves_moved
 
 # LEGALIZE THE NEW AND RESIZED CELLS
 set edited {}
