@@ -5,11 +5,67 @@ Integration notes
 Rewarewa-TMU is delivered as one flat ASAP7 hard macro per core. Its long south edge faces
 the core's L1 data path, the west edge faces the core's issue logic and the east edge the
 configuration bus. The ports, handshakes and pin order are in the Interface description,
-and the sizes and budgets behind them in the specification. The block is at release 1.2, a
-new layout of release 1.1's function with the same pins and outline. The next section gives
-what changed for the top against release 1.1, and the one after it what release 1.1 changed
-against release 1.0. The figures after them are release 1.2's, from run 21 (commit cb7eef4)
-and its views, unless a line names another.
+and the sizes and budgets behind them in the specification. The block is at release 1.3,
+which mends three faults of release 1.2's port behaviour in a new layout with the same pins
+and outline. The next sections give what changed for the top against release 1.2, against
+release 1.1 and against release 1.0. The figures after them are release 1.2's, from run 21
+(commit cb7eef4) and its views, unless a line names another.
+
+
+Release 1.3
+===========
+
+Release 1.3 has release 1.2's pins, pin order, outline and register map, and a new layout of
+the mended RTL (run 22). The top takes it in place of release 1.2 with the new timing views,
+SPEF, netlist and GDS. ``make signoff`` compared its LEF with release 1.1's, which release 1.2
+also equals: the size and the 1,189 pins' layers and shapes are equal.
+
+Store (L1)
+   At most one later row transfers ahead of a refused row, and a row never transfers ahead
+   of the row of an earlier STORE with the same st_tile and st_row. An L1 that places rows
+   by their tags keeps every STORE's data, whatever operations come between STOREs. A
+   refused row that comes back stays on the pins until it transfers, and the unit stalls
+   meanwhile, so a slow st_ready now holds back DOTs and ZEROs behind a STORE.
+
+Register port
+   A core reset no longer disturbs the status copy loop. During it STATUS reads the old
+   shadow until STATUS.core_reset sets, then 0x0000_0006 (0x0000_0002 while MODE.enable is
+   0), and a count read within 23 ns of its clear's acknowledge returns the old count after
+   any core reset. After a configuration reset the first copy holds a capture made after the
+   reset, one round later than before. A register request first sampled at edge 3 after
+   cfg_rst_n falls or later has no effect until the port opens, and one held through the
+   reset is performed once.
+
+Clock insertion and port arcs
+   clk's registers are clocked 2.1 ps later at SS than in release 1.2 (215.9 ps against
+   213.8 ps mean), 1.7 ps at TT and 1.5 ps at FF; cfg_clk's 4.7 ps earlier at SS (138.6 ps).
+   The port registers lie within 17.7 ps of the mean arrival at SS. The arcs that changed
+   most are in the load port's valid and the west inputs, whose paths in the new placement
+   carry fewer hold cells. At SS, 4 fF, the largest of rise and fall:
+
+   ============  =======  ===============  ===========  ===========
+   pin           clock    arc (ps)         release 1.2  release 1.3
+   ============  =======  ===============  ===========  ===========
+   ld_data[0]    clk      hold             107.4        107.5
+   ld_data[0]    clk      setup            -19.1        -21.6
+   ld_data[511]  clk      hold             96.3         104.3
+   ld_valid      clk      hold             47.8         135.0
+   ld_valid      clk      setup            35.7         -65.9
+   op_code[0]    clk      hold             109.6        116.5
+   op_code[0]    clk      setup            210.8        146.8
+   scan_in[0]    clk      hold             95.3         100.4
+   reg_wdata[0]  cfg_clk  hold             50.4         42.6
+   st_data[0]    clk      clock-to-output  402.4        421.8
+   cmp_valid     clk      clock-to-output  478.5        483.9
+   reg_rdata[0]  cfg_clk  clock-to-output  294.0        249.8
+   ============  =======  ===============  ===========  ===========
+
+   At FF, in the early view, the input hold on clk is at most 115.7 ps (st_ready) and at least
+   51.9 ps (op_valid); ld_data[0] needs 94.3 ps. Sign-off timed every port against the
+   Interface description's budgets in run 22 and passed. A top that holds ld_valid to release
+   1.2's hold must take release 1.3's views. The release 1.2 figures are those of run 21's
+   views as given in the next section; no arc-by-arc comparison by
+   ``scripts/compare_views.py`` was made, since run 21's views were not kept on this machine.
 
 
 Release 1.2
@@ -269,8 +325,8 @@ Resets
 ======
 
 rst_n and cfg_rst_n are asynchronous at the pins and synchronized inside. Each must stay
-low for at least four cycles of its clock with the clock running, because every flop has a
-synchronous reset.
+low for at least four cycles of its clock with the clock running, because the resets are
+synchronous.
 
 - A core reset alone (rst_n) drops op_ready, ld_ready, st_valid and cmp_valid to 0 from the
   third edge of clk after the fall. It aborts every operation without a completion and

@@ -612,8 +612,9 @@ Resets
 ======
 
 Each reset pin passes through a two-flop synchronizer in its domain. ASAP7 scan flops
-have no asynchronous reset, so all flops use synchronous reset and the clocks must run
-during reset. The synchronized reset clears the handshake output flops (op_ready,
+have no asynchronous reset, so every reset is synchronous and the clocks must run during
+reset. The synchronizers, the data registers and the status copy loop's acknowledge, hold
+register and clear bits have none. The synchronized reset clears the handshake output flops (op_ready,
 ld_ready, st_valid and cmp_valid in ``clk``, reg_ack in ``cfg_clk``) directly. The logic
 behind them is reset one cycle later through one more flop stage, and it is released one
 cycle after the handshake flops' reset releases. The handshake flops stay low until that
@@ -949,16 +950,26 @@ reaches them in this order, the cheapest change first:
 
 - Vt swaps toward a faster flavour on the setup paths below 10 ps, and toward a slower one
   on the hold paths below 6 ps at FF. The L, R and SL flavours of a cell share footprint and
-  pins, so no cell moves and no wire changes. A hold swap is kept only if no setup path
-  through the cell falls below 10 ps at SS.
+  pins, so no cell moves and no wire changes. A setup swap takes the data cells and the
+  launch flop from L to SL, the flop only where every path it launches keeps 16 ps of hold
+  at FF, and a batch is undone if the worst hold slack at FF falls below 6 ps. A hold swap
+  is kept only if no setup path through the cell falls below 10 ps at SS.
 - For power, every flop with at least 80 ps of setup slack at its output and 30 ps at its
   inputs at SS is swapped from L to R in one batch, which is undone if the worst setup slack
   falls below 14 ps or the worst hold slack falls. A flop's change moves only the paths it
   launches and captures; data cells are not swapped for power, since many cells with slack
   to spare lie on one path and their delays add up.
-- Sizing for the remaining setup and hold buffers for the remaining hold, legalized with
-  every other cell locked. Only the nets whose pins changed are routed again, and every
-  other wire is kept.
+- Sizing for the remaining setup and hold buffers for the remaining hold.
+- The driver of each net over its slew limit sized up one step of its buffer or inverter
+  ladder, up to three times, and the load pins still over the limit moved behind a new
+  buffer at their centre.
+- A clock leaf over or under a trunk tap moved one row farther from it, at the same x. A
+  tap draws the largest current on its rail, and in a short row between banks the rail is
+  fed from one end only (run 22: 14.1 mV where a BUFx24 leaf sat over a tap). Moving the
+  leaf along its row or moving a gate cost setup, the latter because its trunk net is then
+  routed again.
+- Legalization of the new, resized and moved cells with every other cell locked. Only the
+  nets whose pins changed are routed again, and every other wire is kept.
 
 The stage stops with an error if more than 2% of the nets would be routed again or if a
 routing marker remains. The detailed router visits the whole block on each pass even for a
@@ -1188,7 +1199,8 @@ Area, power and Vt
 The plan allowed about 50,000 cells with the hold cells and clock gates in it, and first
 trial synthesis gave 60,137 (see Outline). The core is sized at 46% utilization. Static
 IR drop stays within 2% per rail. LVT cells are unrestricted and SLVT is at most 32% of
-the cells of the final netlist. The flops and clock buffers are LVT.
+the cells of the final netlist. The flops and clock leaf buffers are LVT, apart from flops
+that the ECO stage swaps to R for power or to SL for setup, and the clock trunk is SLVT.
 
 
 Verification

@@ -220,6 +220,17 @@ views are estimates. A dash means the run did not reach that step.
      - 0
      - 0
      - 8,899
+   * - 22
+     - aafbbf8, clean clone; ECO stage of e30ca30
+     - release 1.3: first sign-off failed on the drop (14.1 mV) and slew (21 pins), setup +9.0;
+       with the ECO stage of e30ca30 SIGNOFF PASS, 28 passed; record written; targets open: mean
+       clk arrival, worst group, gcells above 90%
+     - +10.4
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 8,914
 
 Records:
 
@@ -243,3 +254,4 @@ Records:
 - `run19_grid_trial.rst`: the accumulator banks' M7 straps on gcell boundaries, through the ECO stage.
 - `run20_release_1_2.rst`: the release run of release 1.2, with the target report, every sign-off figure and the two failures fixed in cb7eef4; the layout in `run20_final.png`.
 - `run21_release_1_2.rst`: release 1.2 signed off from a clean clone, with the target report, every sign-off figure and the drop by region; the layout in `run21_final.png`.
+- `run22_release_1_3.rst`: release 1.3, the mended store port, copy loop and register port laid out: the first sign-off's drop and slew failures, the ECO stage trials and SIGNOFF PASS; the layout in `run22_final.png`.

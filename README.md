@@ -8,23 +8,81 @@ operands. A grid of four K-groups by four columns of dot cells gives one 16x16x6
 every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run
 and there is no separate flat-timing step.
 
-![Release 1.2, run 21: the final layout](runs/run21_final.png)
+![Release 1.3, run 22: the final layout](runs/run22_final.png)
 
-Release 1.2 is **signed off**: run 21, a clean clone of cb7eef4 with an empty build folder, gave
-`SIGNOFF PASS tmu: 28 passed` from `make signoff THREADS=8 SIGNOFF_ARGS=--record`, with every
-project check passing and `runs/signoff.csv` renewed: setup +14.8 ps at SS, hold +11.8 ps at
-FF, 101.67 mW at TT against the goal of 102, the drop 1.63% at most. It is a new layout of release
-1.1's function with the same pins, pin order and outline. Three of its own targets stay open,
-with their best figures and causes in `tb/pending` and below: the mean clk arrival (213.8 ps
-against 200), the worst clock group (25.6 ps against 15) and the gcells above 90% at global
-route (2,220 against 1,300). Release 1.1 (commit 3fac1ae, runs 13 and 15) and release 1.0
-(f1264f9, run 11) stay signed off and rebuild from this repository. The figures below are run
-21's unless named.
+Release 1.3 is **signed off**: run 22 gave `SIGNOFF PASS tmu: 28 passed` from `make signoff
+THREADS=8 SIGNOFF_ARGS=--record`, with every project check passing and `runs/signoff.csv`
+renewed: setup +10.4 ps at SS, hold +6.5 ps at FF, 101.76 mW at TT against the goal of 102, the
+drop 1.76% at most. It mends three faults of release 1.2's ports (the store order, the status
+copy loop across a core reset, and a register request at a configuration reset) in a new
+layout with the same pins, pin order and outline. Run 22 began as a clean clone of aafbbf8 with
+an empty build folder; the ECO stage was then changed and the clone brought to e30ca30, where
+`make signoff` ran the ECO stage and every later step again on the same routed database (the
+stamps hash each stage's inputs, and no earlier input changed). No fully clean run of e30ca30
+was made. Three of the release targets stay open, as in release 1.2, with their best figures
+and causes in `tb/pending`: the mean clk arrival (215.9 ps against 200), the worst clock group
+(30.7 ps against 15) and the gcells above 90% at global route (2,647 against 1,300). Releases
+1.2 (cb7eef4, run 21), 1.1 (3fac1ae, runs 13 and 15) and 1.0 (f1264f9, run 11) stay signed off.
+The figures below are run 22's unless named.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
 integration notes `doc/integration.rst` and the ECO flow with the spare cells `doc/eco.rst`. Runs
 are recorded in `runs/`, with the runs table in `runs/index.rst`.
+
+## Release 1.3
+
+What changed against release 1.2, each in the specification or the Interface description:
+
+- **Store port** (`rtl/tmu_store_port.sv`): a refused row that a swap brings back stays on the
+  pins, and stalls the unit, until it transfers. At most one later row transfers ahead of a
+  refused row, so a row never passes the row of an earlier STORE with the same st_tile and
+  st_row, and a regular st_ready pattern starves no row. Before, with st_ready high at every
+  second edge, a refused row was offered only at refusing edges while later rows passed it.
+- **Status copy loop** (`rtl/tmu_snapshot.sv`, `rtl/tmu_registers.sv`): the acknowledge follows
+  the synchronized request through a core reset, and the hold register changes only at a
+  capture that answers a request toggle. The first match after a configuration reset only
+  starts a round. Before, a core reset forced a capture of zeros (STATUS read enable 0 during
+  the reset) and, after a short reset, left three rounds circulating (a count read 17.5 ns after
+  its clear's acknowledge returned 0).
+- **Register port** (`rtl/tmu_registers.sv`): a request acts only where reg_ack can rise, so
+  nothing acts at the first edges of a configuration reset without an acknowledge.
+- **Bench**: three runs, `store_order`, `status_reset` and `port_reset`, each failing on
+  70c5a15's RTL and passing on the mended one (the messages in run 22's record). The other
+  nine runs and their checks are as before.
+- **Size**: `signoff/tmu.limits.toml` takes the locked `cells = 50000`, so sign-off's `size`
+  allows 75,000 logic cells; synthesis gives 56,827.
+- **Documents**: the Interface description gives when ld_ready is high and when it rises after
+  a store row or a DOT, op_ready's and reg_ack's edge after a reset, and the store order; the
+  integration notes that an illegal LOAD takes no row and that st_ready must not wait for a load
+  row; the specification when ERR_TAG and ERR_REPEAT count, when a read is made, and how fresh
+  the first copy after a configuration reset is.
+- **ECO stage** (`flow/eco.tcl`): the Vt step also takes a path's launch flop from L to SL where
+  its paths keep hold; drivers of nets over the slew limit are sized up and the far loads put
+  behind a new buffer; a clock leaf over a trunk tap moves one row off the tap's rail. These
+  mended run 22's first sign-off, which failed on the drop (14.1 mV where a BUFx24 leaf sat over
+  `clktrunk_tap_2_0`, limit 14.0) and on slew (21 loads of one repair buffer), with setup at
+  +9.0 ps.
+
+| target | limit | release 1.3 (run 22) | release 1.2 (run 21) | source |
+|---|---|---|---|---|
+| mean clk arrival at the registers, SS | at most 200 ps | 215.9 ps (TT 170.3, FF 146.0) | 213.8 ps | `make report-targets`; signoff `clocks` |
+| levels from the clk pin | at most 9 | 7 | 7 | `make report-targets` |
+| worst clock-gate group from the mean | at most 15 ps | 30.7 ps (accumulator assembly 2's gate) | 25.6 ps | `make report-targets` |
+| accumulator loop (reduce_item to running_sum) | recorded | launch 237.0, capture 199.6, slack +20.2 ps | launch 228.6, capture 194.9, slack +20.1 ps | `make report-targets` |
+| hold cells: after the tree, at global route, in the ECO stage | at most 1,850 in all | 1,563 (1,401 + 162 + 0) | 1,116 (1,017 + 99 + 0) | `make report-targets` |
+| global route | no overflow; at most 100 gcells at 100% and 1,300 above 90% | no overflow; 74 full; 2,647 above 90% | no overflow; 64; 2,220 | `make report-targets` |
+| detailed route | time and markers recorded | 25 min, 0 markers | 36 min, 0 markers | flow logs |
+| IR drop | at most 2% a rail | VDD 1.66% (11.6 mV), VSS 1.76% (12.3 mV) | VDD 1.61%, VSS 1.63% | signoff `ir` |
+| spare cells | groups within 25 um of every point | 798 cells in 38 groups, the farthest core point 23.86 um from a group | 798, 23.77 um | `scripts/list_spares.py` |
+| power at TT on the workload | at most 102 mW (goal) | 101.76 mW; clock network 4.40 mW | 101.67 mW | signoff `power`, `goals` |
+| setup at SS, hold at FF after the ECO stage | at least +10 and +5 ps | +10.4 ps, +6.5 ps | +14.8, +11.8 ps | signoff `slack` |
+| SLVT share of the final netlist | at most 32% | 19.86% of 64,887 cells | 19.12% | `scripts/vt_share.py` |
+| abstract | equal to release 1.1's | equal (1,189 pins) | equal | `scripts/check_abstract.py` |
+
+The open targets have the causes given for release 1.2 below; run 22 was not an attempt at them.
+The power swaps of the ECO stage did not run in run 22 (the worst setup slack was below their
+14 ps margin), and power met the goal without them.
 
 ## Release 1.2
 
@@ -102,33 +160,34 @@ Three targets stay open (`tb/pending`):
 
 ## Targets and results
 
-The specification's targets, for release 1.2 (run 21, cb7eef4) against release 1.1 (run 13, run 15
-where named). Timing is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and
-clock gates in; anything that rests on the SRAMs' typical-only views is an estimate.
+The specification's targets, for release 1.3 (run 22) against release 1.2 (run 21, cb7eef4).
+Timing is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and clock gates
+in; anything that rests on the SRAMs' typical-only views is an estimate.
 
-| target | specification | release 1.2 (run 21) | release 1.1 | source |
+| target | specification | release 1.3 (run 22) | release 1.2 (run 21) | source |
 |---|---|---|---|---|
 | tile multiply (16x16x64) | at most 272 cycles | 272 cycles | 272 cycles | bench run workload; signoff `goals` |
 | four sign pairs against the model | bit exact | all pass | all pass | bench run directed |
 | store latency | at most 5 cycles | 3 (register tile), 5 (accumulator) | same | bench assertion, every STORE |
-| dependent operations | no bubble | asserted on every back-to-back pair, pass | same | all nine bench runs |
-| count clear | a write to an error count clears it, and only it | the bench's clear tests and 18 accounting trials pass | same (run 15) | bench runs registers and errors |
-| coverage | 90% lines and branches | 100% (476 of 476) and 100% (189 of 189) | 100% and 100% | signoff `coverage`; also in CI |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; the 4 hand-made mutants of the count clear caught | 30 of 30, 20 of 20 | signoff `mutants`; `make clear-mutants`; both also in CI |
-| gate-level simulation | every run, random and all-ones starts | all nine runs pass on the synthesized and the final netlist | all nine runs pass | signoff `gatesim` |
-| equivalence | final = synthesized = RTL | proved for every output, register (6,984), clock, reset and macro input; 7,017 RTL registers against the RTL | proved (6,984 registers) | signoff `equiv`, `rtl` |
-| size | about 50,000 cells, columns 2 to 4 | 57,370 cells without buffers and ties (60,273 synthesized), 4 columns; the final netlist holds 64,711 cells with the 798 spare cells and 63,913 without them | 57,370 cells without buffers and ties, 4 columns | signoff `size`, `goals` |
-| clock | 909 ps | setup +14.8 ps at SS, +118.0 at TT, +161.9 at FF; shift mode +377.3 ps | +10.6, +127.2, +168.8; shift +375.2 ps | signoff `slack` |
-| hold | no violation | +11.8 ps at FF, +20.2 at TT, +29.5 at SS | +6.2, +13.7, +12.6 ps | signoff `slack` |
-| port registers | within 45.5 ps of the mean clock arrival | 26.9 ps at SS; clock pin slew 41.1 ps at TT (limit 60) | 15.5 ps; 43.9 ps | signoff `clocks` |
-| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | all pass (worst slew 0.294 ns against 0.32 at SS) | all pass | signoff `electrical` |
-| outline | 46% start, 1.6:1, long edge south | die 203.958 x 128.25 um, core 201.798 x 126.09 um, the same as release 1.1; 49.0% final without fill | die and core the same; 49.5% | signoff `placement`, `goals`; `scripts/check_abstract.py` |
-| routing | no marker, open or short; signals on M1 to M7 | none; 397,504 um of signal wire, none above M7 | none; 409,695 um, none above M7 | signoff `routing` |
-| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, 6,984 flops; shift simulation passes on the final netlist | 16 chains of up to 463 flops | `scripts/check_scan.sh` |
+| store order | a later STORE's row never passes an earlier one with the same tags | at most one later row passes a refused row; asserted in the store_order run | not met (fault) | bench run store_order |
+| dependent operations | no bubble | asserted on every back-to-back pair, pass | same | every bench run |
+| count clear | a write to an error count clears it, and only it; the old count within 23 ns | the bench's clear tests, 18 accounting trials, and clears after core resets of 4 to 10 cycles pass | the same without the short resets | bench runs registers, errors and status_reset |
+| coverage | 90% lines and branches | 100% (476 of 476) and 100% (187 of 187) | 100% and 100% | signoff `coverage`; also in CI |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (one of each proved equivalent); the 4 hand-made mutants of the count clear caught | 30 of 30, 20 of 20 | signoff `mutants`; `make clear-mutants`; both also in CI |
+| gate-level simulation | every run, random and all-ones starts | all twelve runs pass on the synthesized and the final netlist | all nine runs | signoff `gatesim` |
+| equivalence | final = synthesized = RTL | proved for every output, register (6,986), clock, reset and macro input; 7,019 RTL registers against the RTL | proved (6,984 registers) | signoff `equiv`, `rtl` |
+| size | about 50,000 cells, columns 2 to 4; sign-off allows 75,000 logic cells | 56,827 cells without buffers and ties (59,757 synthesized), 4 columns; the final netlist holds 64,887 cells with the 798 spare cells | 57,370 cells | signoff `size` |
+| clock | 909 ps | setup +10.4 ps at SS, +112.6 at TT, +144.3 at FF; shift mode +385.0 ps | +14.8, +118.0, +161.9; shift +377.3 ps | signoff `slack` |
+| hold | no violation | +6.5 ps at FF, +12.9 at TT, +19.2 at SS | +11.8, +20.2, +29.5 ps | signoff `slack` |
+| port registers | within 45.5 ps of the mean clock arrival | 17.7 ps at SS; clock pin slew 48.7 ps at TT (limit 60) | 26.9 ps; 41.1 ps | signoff `clocks` |
+| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | all pass (worst slew 0.292 ns against 0.32 at SS) | all pass | signoff `electrical` |
+| outline | 46% start, 1.6:1, long edge south | die 203.958 x 128.25 um, core 201.798 x 126.09 um, the same as release 1.1; 49.1% final without fill | the same; 49.0% | signoff `placement`, `goals`; `scripts/check_abstract.py` |
+| routing | no marker, open or short; signals on M1 to M7 | none; 397,468 um of signal wire, none above M7 | none; 397,504 um | signoff `routing` |
+| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, 6,986 flops; shift simulation passes on the final netlist | 16 chains, 6,984 flops | `scripts/check_scan.sh` |
 | LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | both pass | signoff `lvs`, `drc` |
-| crossings | every crossing with a listed scheme | 62 crossings under five listed entries, none unlisted | 62 crossings, none unlisted | signoff `crossings` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 21 and each checked: Liberty within 1.0 ps of the block's paths at SS, TT and FF, early views differing only in clock-to-output, 1,189 LEF pins none moved, netlist equal to the sign-off netlist (64,721 cells), 16 chains and 76 spare flops off them; compared with release 1.1 in the integration notes | written from run 13 and checked | `make views` |
-| sign-off | SIGNOFF PASS | run 21: SIGNOFF PASS, 28 passed; the record wrote `runs/signoff.csv` | run 13: SIGNOFF PASS, 29 passed; run 15 the same | `make signoff` |
+| crossings | every crossing with a listed scheme | 62 crossings under five listed entries, none unlisted | 62, none unlisted | signoff `crossings` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 22 and each checked: Liberty within 1.0 ps of the block's paths at SS, TT and FF, early views differing only in clock-to-output, 1,189 LEF pins none moved, netlist equal to the sign-off netlist (64,897 cells), 16 chains and 76 spare flops off them; compared with release 1.2 in the integration notes | written from run 21 and checked | `make views` |
+| sign-off | SIGNOFF PASS | run 22: SIGNOFF PASS, 28 passed; the record wrote `runs/signoff.csv` | run 21: SIGNOFF PASS, 28 passed | `make signoff` |
 
 ## Release 1.1
 
@@ -172,42 +231,41 @@ which exports commit f1264f9 to `build/release-1.0` and runs its `make signoff` 
 ## Status
 
 Closed:
-- Release 1.2, signed off by run 21 (cb7eef4, a clean clone): `SIGNOFF PASS tmu: 28 passed`, the
-  project's checks in `make signoff` passing (abstract equal to release 1.1's, four-state, SLVT
-  share, floorplan, scan shift, spare listing, and the release targets with three open), and
-  `runs/signoff.csv` renewed from it. Its views (`make views`, each checked, at 142125c after
-  the view check learned of the spare flops) and the integration notes' release 1.2 section
-  with the clock insertion, port arcs and input hold against release 1.1.
-- Release 1.2's base: release 1.1's patches folded into `rtl/`, `model/` and `tb/`, the bench
-  equal to the locked one, `signoff/tmu.toml` judging the folded sources with the power goal.
-- Release 1.2's flow: the clock trunk and gate clones, hold repair with the delay cells, the
-  scan restitch by clock leaf, the grid by band, the spare cells, the ECO stage's power swaps,
-  the abstract check and the target report; the design review of its plan (P1 to P10 in
-  `doc/design_review.rst`).
-- Release 1.2's targets met in run 21: at most 9 levels (7), hold cells (1,116 of 1,850), global
-  route without overflow and with 64 full gcells (at most 100), power (101.67 of 102 mW), the
-  drop (1.63%), setup +14.8 ps at SS and hold +11.8 ps at FF, SLVT 19.12%, abstract equal to
-  release 1.1's, spares.
-- Releases 1.1 and 1.0 stay signed off (runs 13 and 15, run 11) and rebuild from this repository
-  (`make release-1.1`, `make release-1.0`).
+- Release 1.3, signed off by run 22: `SIGNOFF PASS tmu: 28 passed` at e30ca30, the project's
+  checks in `make signoff` passing (abstract equal to release 1.1's, four-state, SLVT share,
+  floorplan, scan shift, spare listing, and the release targets with three open), and
+  `runs/signoff.csv` renewed from it. Run 22 began as a clean clone of aafbbf8; only the ECO
+  stage and the steps after it ran at e30ca30 (run 22's record).
+  Its views (`make views` in the same build, each checked) and the integration notes' release
+  1.3 section.
+- The three mends of release 1.3 (store order, status copy loop across resets, register
+  request at a configuration reset), each with a bench run that fails on release 1.2's RTL and
+  passes on the mended one; the locked size limit in `signoff/`; the eight port details in the
+  documents.
+- Release 1.2 (run 21, cb7eef4), 1.1 (runs 13 and 15) and 1.0 (run 11) stay signed off, and
+  1.1 and 1.0 rebuild from this repository (`make release-1.1`, `make release-1.0`).
 - CI (`.ci/run`, `make ci`) passed at a7d80bc from a clean clone with an empty HOME, in 15
-  minutes 38 seconds on this machine beside release 1.1's rebuild (c9b73d4: 17 minutes 55
-  seconds beside a release run).
+  minutes 38 seconds; its run at this release is in the next commit.
 
 Open:
-- The integration notes compare release 1.2's views with release 1.1's figures as recorded from
-  run 13's views for a table of pins, not arc by arc with `scripts/compare_views.py`, since run
-  13's views were not kept on this machine.
-- The three targets in `tb/pending` above: mean clk arrival, worst clock group, gcells above 90%.
-- The power goal is met by 0.33 mW, and the banks' share (68.97 mW) is the specification's
-  stated figure, since their views carry no power.
+- No fully clean run of e30ca30 was made: its flow up to detailed routing is aafbbf8's, which
+  run 22 ran from an empty build folder, and the stamps reran the ECO stage and everything
+  after it.
+- The three targets in `tb/pending`: mean clk arrival (215.9 ps), worst clock group (30.7 ps),
+  gcells above 90% (2,647), with release 1.2's causes.
+- The power goal is met by 0.24 mW, and the banks' share (68.97 mW) is the specification's
+  stated figure, since their views carry no power. The ECO stage's power swaps did not run in
+  run 22.
+- Setup at SS is +10.4 ps against the ECO stage's margin of 10, on paths whose data cells are
+  all SLVT; hold at FF +6.5 ps.
+- The integration notes compare release 1.3's port timing with release 1.2's figures as
+  recorded from run 21's views for a table of pins, not arc by arc, since run 21's views were
+  not kept on this machine.
 - Carried from release 1.1: the ECO routing stage's convergence is not proved on another patch;
-  the bench's clear accounting trials are exact in 15 of 18 trials; a register write at the edge
-  where port_reset is high but logic_reset is not can set a clear without an acknowledge; the
-  banks have typical views only, so figures that rest on them are estimates; the reset pins'
-  Liberty views keep setup arcs from their 450 ps maximum delay; `frozen` counted 943 changed
-  nets against the routing stage's 813 in release 1.1, and the next ECO on this base should say
-  which nets those are (`doc/eco.rst`).
+  the bench's clear accounting trials are exact in 15 of 18 trials; the banks have typical
+  views only, so figures that rest on them are estimates; the reset pins' Liberty views keep
+  setup arcs from their 450 ps maximum delay; `frozen` counted 943 changed nets against the
+  routing stage's 813 in release 1.1 (`doc/eco.rst`).
 
 ## Building and testing
 
