@@ -244,8 +244,8 @@ Closed:
   documents.
 - Release 1.2 (run 21, cb7eef4), 1.1 (runs 13 and 15) and 1.0 (run 11) stay signed off, and
   1.1 and 1.0 rebuild from this repository (`make release-1.1`, `make release-1.0`).
-- CI (`.ci/run`, `make ci`) passed at a7d80bc from a clean clone with an empty HOME, in 15
-  minutes 38 seconds; its run at this release is in the next commit.
+- CI (`.ci/run`, `make ci`) passed at fca9736 from a clean clone with an empty HOME, in 15
+  minutes 12 seconds on this machine, with the twelve bench runs.
 
 Open:
 - No fully clean run of e30ca30 was made: its flow up to detailed routing is aafbbf8's, which
