@@ -96,6 +96,7 @@ module tmu (
   logic [3:0]  load_tile;
   logic [3:0]  load_row;
   logic        store_waiting;
+  logic        store_hold;
   logic        store_in_flight;
   logic        writeback_pending;
   logic [15:0] error_operation;
@@ -109,6 +110,7 @@ module tmu (
     .logic_reset       (core_logic_reset),
     .enable_seen       (enable_seen),
     .stall             (stall),
+    .store_hold        (store_hold),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
     .op_code           (op_code),
@@ -334,6 +336,7 @@ module tmu (
     .st_data          (st_data),
     .stall            (stall),
     .store_waiting    (store_waiting),
+    .store_hold       (store_hold),
     .row_accepted     (row_accepted),
     .accepted_slot    (accepted_slot)
   );

@@ -7,6 +7,7 @@ module tmu_sequencer
   input  logic        logic_reset,
   input  logic        enable_seen,
   input  logic        stall,
+  input  logic        store_hold,
 
   input  logic        op_valid,
   output logic        op_ready,
@@ -370,13 +371,14 @@ module tmu_sequencer
 
   // op_ready rises once every access of the current operation is made or waits in S0, or when a
   // single-access operation waits with S0 empty. A store stall then never strands an access behind
-  // a newly registered operation.
+  // a newly registered operation. store_hold keeps op_ready low at the one edge at which the store
+  // port stalls although st_ready was high at the edge before.
   always_ff @(posedge clk) begin
     if (port_reset || logic_reset) begin
       op_ready <= 1'b0;
       ld_ready <= 1'b0;
     end else begin
-      op_ready <= enable_seen && completion_room && (!issue_valid_next || (issue_fresh_next && single_next && !access_valid_next));
+      op_ready <= enable_seen && completion_room && !store_hold && (!issue_valid_next || (issue_fresh_next && single_next && !access_valid_next));
       ld_ready <= load_current && !store_pending && load_pace && load_room;
     end
   end

@@ -21,6 +21,7 @@ module tmu_store_port (
 
   output logic         stall,
   output logic         store_waiting,
+  output logic         store_hold,
   output logic         row_accepted,
   output logic [1:0]   accepted_slot
 );
@@ -35,7 +36,11 @@ module tmu_store_port (
 
   // A row in the skid register that was refused on the pins last cycle goes back out, and holds the unit.
   // Once back out it stays on the pins, and holds the unit, until it transfers, so at most one later row
-  // passes a refused row.
+  // passes a refused row. held marks a row brought back by a swap; it is cleared by the next row that
+  // enters O and is read only while st_valid is high, so st_ready reaches no flop but ready_seen and st_valid.
+  // A held row that transfers at the edge after its swap still stalls the unit at that edge, although
+  // st_ready was high at the edge before, so store_hold keeps op_ready low for that edge: no operation is
+  // registered at an edge whose store stall it could not absorb.
   logic swap;
   logic held;
   logic block;
@@ -48,6 +53,7 @@ module tmu_store_port (
   assign move = swap || advance;
   assign stall = swap || block;
   assign store_waiting = st_valid || swap;
+  assign store_hold = swap;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
@@ -70,10 +76,8 @@ module tmu_store_port (
   always_ff @(posedge clk) begin
     if (port_reset || logic_reset) begin
       held <= 1'b0;
-    end else if (swap) begin
-      held <= 1'b1;
-    end else if (!st_valid || st_ready) begin
-      held <= 1'b0;
+    end else if (move) begin
+      held <= swap;
     end
   end
 

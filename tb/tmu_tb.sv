@@ -349,6 +349,12 @@ module tmu_tb;
   // rule tracking
   int last_refusal_edge = -100;
   int last_st_ready_low = -100;
+
+  // store latency watch: the edge at which st_valid rises with row 0 of latency_op, and the last
+  // edge before it with st_ready low
+  op_record latency_op = null;
+  int latency_rise = -1;
+  int latency_low = -100;
   int last_full_edge = -100;
   int last_mode_zero_edge = -100;
   int last_progress_edge = 0;
@@ -875,6 +881,12 @@ module tmu_tb;
         fail("completion changed or dropped while refused");
       if (st_refused_last && !st_valid)
         fail("st_valid dropped after a refused row");
+    end
+
+    if (latency_op != null && latency_op.registered && latency_rise < 0
+        && st_valid && st_tile == latency_op.tile && st_row == 4'd0) begin
+      latency_rise = edge_count;
+      latency_low = last_st_ready_low + 1;
     end
 
     // issue agent
@@ -2488,6 +2500,64 @@ module tmu_tb;
     passing_checks = 1'b0;
   endtask
 
+  // STORE LATENCY AFTER A REFUSED ROW
+  // A register tile STORE with one of its rows refused once and st_ready high otherwise, followed
+  // back to back by an illegal LOAD, an accumulator ZERO or nothing, and then by a STORE of an
+  // accumulator or, in the second pass, of a register tile. Wherever st_ready was high from the
+  // second STORE's edge E-1, st_valid must rise with its row 0 at edge E+5 for the accumulator and
+  // E+3 for the register tile.
+  task automatic test_store_latency();
+    int applied [2];
+    int near [2];
+    steady_knobs();
+    load_all();
+    wait_idle();
+    applied = '{0, 0};
+    near = '{0, 0};
+    for (int kind = 0; kind < 2; kind++)
+      for (int position = 0; position < ROWS; position++)
+        for (int between = 0; between < 3; between++) begin
+          op_record second;
+          int due;
+          wait_idle();
+          wait_cycles(4);
+          st_refuse_tile = 4'd1;
+          st_refuse_row = 4'(position);
+          st_refuse_length = 1;
+          st_refuse_armed = 1'b1;
+          store(4'd1);
+          case (between)
+            0: push_op(new_op(OP_LOAD, 4'd12));
+            1: zero(4'd9);
+            default: ;
+          endcase
+          second = new_op(OP_STORE, kind == 0 ? 4'd8 : 4'd2);
+          latency_op = second;
+          latency_rise = -1;
+          push_op(second);
+          wait_idle();
+          latency_op = null;
+          if (st_refuse_armed)
+            fail($sformatf("store latency: row %0d of tile 1 was never refused", position));
+          if (latency_rise < 0)
+            fail($sformatf("store latency: row 0 of tile %0d never seen", second.tile));
+          due = second.reg_edge + (kind == 0 ? 5 : 3);
+          if (latency_low < second.reg_edge - 1) begin
+            applied[kind]++;
+            if (latency_low >= second.reg_edge - 4)
+              near[kind]++;
+            if (latency_rise != due)
+              fail($sformatf("store latency: STORE of tile %0d registered at edge %0d after row %0d of tile 1 was refused at edge %0d (%s between): row 0 rose at edge %0d, expected %0d",
+                             second.tile, second.reg_edge, position, latency_low,
+                             between == 0 ? "illegal LOAD" : between == 1 ? "ZERO" : "nothing", latency_rise, due));
+          end
+        end
+    $display("store latency: %0d accumulator and %0d register tile STOREs checked, %0d and %0d of them within three edges of the refusal",
+             applied[0], applied[1], near[0], near[1]);
+    if (near[0] == 0 || near[1] == 0)
+      fail("store latency: no STORE registered within three edges of a refusal with st_ready high from its edge E-1");
+  endtask
+
   // STATUS ACROSS A CORE RESET
   // A core reset with no operations queued behind it.
   task automatic core_reset_bare(int cycles);
@@ -2692,6 +2762,7 @@ module tmu_tb;
       "store_order": test_store_order();
       "status_reset": test_status_reset();
       "port_reset": test_port_reset();
+      "store_latency": test_store_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
