@@ -37,8 +37,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=errors",
                  "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=registers", "+test=workload",
-                 "+test=store_order", "+test=status_reset", "+test=port_reset",
-                 "+test=store_latency"]
+                 "+test=store_order", "+test=status_reset", "+test=port_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tmu_model.sv",

@@ -24,7 +24,8 @@ Store (L1)
    At most one later row transfers ahead of a refused row, and a row never transfers ahead
    of the row of an earlier STORE with the same st_tile and st_row. An L1 that places rows
    by their tags keeps every STORE's data, whatever operations come between STOREs. A
-   refused row that comes back stays on the pins until it transfers, and the unit stalls
+   refused row that comes back stays on the pins until it transfers, apart from trading
+   places for a cycle with the row beside it while both are refused, and the unit stalls
    meanwhile, so a slow st_ready now holds back DOTs and ZEROs behind a STORE.
 
 Register port
@@ -300,7 +301,9 @@ Issue and completion (core)
    transfer. op_valid, op_code, op_tile and cmp_ready pass through logic into op_ready's
    next state, so the core must drive them within the 410 ps budget like the other west
    inputs. Take completions in order by cmp_id. cmp_ready may stay low for any time, and
-   op_ready then stays low once all completion entries are reserved.
+   op_ready then stays low once all completion entries are reserved. op_ready can fall for
+   one edge without a transfer when a refused store row comes back on the south pins, so
+   the issue logic must wait for the transfer and not count on op_ready staying high.
 
 Load (L1)
    Send exactly 16 rows for each LOAD with op_tile below 10, in the order of the LOADs, each
@@ -311,8 +314,9 @@ Load (L1)
 
 Store (L1)
    Place rows by st_tile and st_row. After a refusal the next row can transfer ahead of
-   the refused row, which comes back within two cycles and then stays until it is taken. st_ready may be
-   low for any time and may depend on st_valid, but it must not wait for a load row to
+   the refused row, which comes back within two cycles and then stays until it is taken,
+   apart from trading places with the row beside it while both are refused. st_ready may
+   be low for any time and may depend on st_valid, but it must not wait for a load row to
    transfer, because a LOAD takes no row while a row of an earlier STORE is still in the
    store path.
 

@@ -319,9 +319,11 @@ op_ready low are listed in the specification, section Issue and sequencing.
   DOT after an accumulator ZERO registers one cycle after it.
 - An illegal operation takes one issue cycle. op_ready stays high after it unless a hold
   applies.
-- op_ready can fall without a transfer only on a MODE write or a core reset.
-- A store stall does not lower op_ready. An operation registered during a stall makes no
-  bank access until the stall ends.
+- op_ready can fall without a transfer only on a MODE write, a core reset, or at an edge
+  at which a refused store row comes back on the pins after the next row was offered in
+  its place (Store port). op_ready is low at that edge, so no operation is registered there.
+- Apart from that edge, a store stall does not lower op_ready. An operation registered
+  during a stall makes no bank access until the stall ends.
 - op_ready is low while the four completion queue entries are reserved. At most five
   operations are then registered and not yet completed at the port, the fifth only once
   the oldest completion is on cmp_valid.
@@ -390,7 +392,8 @@ at once. A register tile row follows every cycle and an accumulator row every fo
   not assume that the row it refused is offered again in the next cycle.
 - A row that has transferred is not offered again.
 - After back-pressure at most one later row transfers ahead of a refused row. A refused
-  row that comes back stays on the pins until it transfers, and no new row is offered
+  row that comes back stays on the pins until it transfers, apart from trading places for
+  a cycle with the row beside it while both are refused, and no other row is offered
   meanwhile. So neighbouring rows can trade places, and the last row of one STORE can
   follow the first row of the next. Each row carries its st_tile and st_row, and each row
   of a STORE transfers once. A row never transfers ahead of the row of an earlier STORE

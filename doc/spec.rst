@@ -278,9 +278,11 @@ op_ready is also held low while:
 a. No completion queue entry would be free after the edge.
 b. MODE.enable as seen by the core is 0.
 c. The core logic is in reset.
+d. The store port made a swap at the edge before (see Store skid and stall). This holds
+   op_ready low for that one edge.
 
-A store stall does not lower op_ready (see Hazards). When none of a to c applies and
-op_valid is high, the next operation is registered at edge L. This is the no-bubble rule,
+Apart from d, a store stall does not lower op_ready (see Hazards). When none of a to d
+applies and op_valid is high, the next operation is registered at edge L. This is the no-bubble rule,
 and it makes consecutive DOTs register 272 cycles apart.
 
 
@@ -307,8 +309,8 @@ independent one. Pipeline order makes this safe:
 - A LOAD holds ld_ready low while any row of an earlier STORE is still in the store path,
   so a LOAD does not run during a store stall.
 
-While a store stall holds the front end (below), no operation makes a bank access, but
-op_ready is not lowered. Once the current operation's last access waits in S0, one more
+While a store stall holds the front end (below), no operation makes a bank access, and
+op_ready is lowered only by hold d of Issue and sequencing. Once the current operation's last access waits in S0, one more
 operation can be registered. Its first access moves into S0 if S0 is empty, and otherwise
 it waits in the issue register with op_ready low behind it. So at most one access waits in
 S0 and one operation in the issue register. The earlier operation loses nothing, because
@@ -330,8 +332,8 @@ information. At each edge, in priority order:
    in O (held and st_valid), O takes it and S takes O (skid_valid takes st_valid).
    st_valid is set.
 3. Hold. Otherwise O keeps its row, skid_valid is cleared, and st_valid becomes st_valid
-   and not st_ready. held is cleared at the edge at which O's row transfers, or with O
-   empty.
+   and not st_ready. held is cleared by the next advance, and it counts only while
+   st_valid is high, so a held row that has transferred holds nothing.
 
 After a swap or an advance, S holds the row that O showed in the cycle before, and
 ready_seen says whether that row was taken, so a refused row returns to O from S. A
@@ -353,6 +355,17 @@ first access, flag update and bank data capture until the STORE's rows are safe.
 stages after S2 and the accumulator write-backs keep running with a bubble. The banks keep
 their read data while they are not read, so the held bank data registers and bank outputs
 stay intact.
+
+A stall at the edge that registers a STORE, or at a later edge before its first row
+reaches O, makes that row one cycle late. A swap stalls at an edge after a refusal, where
+the latency rule of the Interface description does not apply. A held row waiting in O
+stalls at the edge after its swap although st_ready may have been high at the swap, and
+at later edges only after a further refusal. For that one edge after a swap op_ready is
+held low (hold d), so no operation is registered there, and a STORE registered at E with
+st_ready high at every edge from E-1 meets no stall until its first row is in O. The
+stall after a swap cannot be left out within the port: at that edge the port does not
+know whether the held row transfers, and a new row entering O behind it would either
+become a second row passing it or need st_valid to fall after a refusal.
 
 
 Completion credits
@@ -1238,7 +1251,11 @@ against the model. Its runs are:
        a receiver that answers st_valid with a one-cycle st_ready in the next cycle,
        cmp_ready held low over eight operations (short ZEROs and an illegal one among
        them) until all five entries are in use, back-to-back LOADs with the next tile's
-       rows offered early, op_valid held high while busy, random st_ready
+       rows offered early, op_valid held high while busy, random st_ready; then a register
+       tile STORE with each of its 16 rows refused once and st_ready high otherwise,
+       followed by an illegal LOAD, an accumulator ZERO or nothing and then by a STORE of an
+       accumulator or, in a second pass, of a register tile: wherever st_ready was high from
+       the second STORE's edge E-1, its row 0 must rise at exactly E+5 or E+3
    * - core_reset
      - five core resets in random traffic with operations presented from the first cycle
        after each, and a long reset during which STATUS.core_reset and ERR_OP are read

@@ -2500,7 +2500,7 @@ module tmu_tb;
     passing_checks = 1'b0;
   endtask
 
-  // STORE LATENCY AFTER A REFUSED ROW
+  // STORE LATENCY AFTER A REFUSED ROW (part of the stalls run, after test_stalls)
   // A register tile STORE with one of its rows refused once and st_ready high otherwise, followed
   // back to back by an illegal LOAD, an accumulator ZERO or nothing, and then by a STORE of an
   // accumulator or, in the second pass, of a register tile. Wherever st_ready was high from the
@@ -2754,7 +2754,10 @@ module tmu_tb;
       "directed": test_directed();
       "random": test_random();
       "errors": test_errors();
-      "stalls": test_stalls();
+      "stalls": begin
+        test_stalls();
+        test_store_latency();
+      end
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "registers": test_registers();
@@ -2762,7 +2765,6 @@ module tmu_tb;
       "store_order": test_store_order();
       "status_reset": test_status_reset();
       "port_reset": test_port_reset();
-      "store_latency": test_store_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
