@@ -320,7 +320,7 @@ op_ready low are listed in the specification, section Issue and sequencing.
 - An illegal operation takes one issue cycle. op_ready stays high after it unless a hold
   applies.
 - op_ready can fall without a transfer only on a MODE write, a core reset, or at an edge
-  at which a refused store row comes back on the pins after the next row was offered in
+  at which a refused store row comes back on the pins after another row was offered in
   its place (Store port). op_ready is low at that edge, so no operation is registered there.
 - Apart from that edge, a store stall does not lower op_ready. An operation registered
   during a stall makes no bank access until the stall ends.
@@ -382,7 +382,10 @@ A STORE registered at edge E offers its rows in order 0 to 15 when the L1 takes 
 at once. A register tile row follows every cycle and an accumulator row every four cycles.
 
 - Latency. If st_ready is high at every edge from E-1 until the first row is offered,
-  st_valid rises with row 0 at edge E+3 for a register tile and E+5 for an accumulator.
+  st_valid rises with row 0 at edge E+3 for a register tile and E+5 for an accumulator,
+  whatever was refused before E-1. No operation is registered at the edge at which a
+  refused row comes back after another row was offered in its place (Issue port), since
+  the unit stalls at that edge.
   A neighbour may rely only on the bound of 5 cycles from registration to the pins, for
   both kinds of tile.
 - Once st_valid is high it stays high until a transfer.
