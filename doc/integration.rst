@@ -5,11 +5,66 @@ Integration notes
 Rewarewa-TMU is delivered as one flat ASAP7 hard macro per core. Its long south edge faces
 the core's L1 data path, the west edge faces the core's issue logic and the east edge the
 configuration bus. The ports, handshakes and pin order are in the Interface description,
-and the sizes and budgets behind them in the specification. The block is at release 1.3,
-which mends three faults of release 1.2's port behaviour in a new layout with the same pins
-and outline. The next sections give what changed for the top against release 1.2, against
-release 1.1 and against release 1.0. The figures after them are release 1.2's, from run 21
-(commit cb7eef4) and its views, unless a line names another.
+and the sizes and budgets behind them in the specification. The block is at release 1.4,
+which mends the store latency of release 1.3 in a new layout with the same pins and outline.
+The next sections give what changed for the top against release 1.3, release 1.2, release 1.1
+and release 1.0. The figures after them are release 1.2's, from run 21 (commit cb7eef4) and
+its views, unless a line names another.
+
+
+Release 1.4
+===========
+
+Release 1.4 has release 1.3's pins, pin order, outline and register map, and a new layout of
+the mended RTL (run 23, commit f41c0f1). The top takes it in place of release 1.3 with the new
+timing views, SPEF, netlist and GDS. ``make signoff`` compared its LEF with release 1.1's: the
+size and the 1,189 pins' layers and shapes are equal.
+
+Issue (core)
+   op_ready can fall for one edge without a transfer: it is low at each edge at which a
+   refused store row comes back on the south pins after another row was offered in its
+   place. The unit stalls at that edge, and no operation is registered there. The issue
+   logic must hold op_valid until the transfer and must not count on op_ready staying high.
+
+Store (L1)
+   The rows on the pins and their order are release 1.3's. A STORE registered at edge E with
+   st_ready high at every edge from E-1 has row 0 on the pins at E+3 for a register tile and
+   E+5 for an accumulator, whatever was refused before E-1; in release 1.3 a STORE registered
+   at the edge after a swap came a cycle later. st_ready reaches only its registered copy and
+   the st_valid flop.
+
+Clock insertion and port arcs
+   clk's registers are clocked 0.3 ps later at SS than in release 1.3 (216.2 ps against
+   215.9 ps mean), 0.4 ps at TT and 0.3 ps at FF; cfg_clk's 1.8 ps earlier at SS (136.8 ps).
+   The port registers lie within 27.4 ps of the mean arrival at SS (release 1.3: 17.7 ps).
+   The arcs that changed most are the load port's valid and the store data's clock-to-output.
+   At SS, 4 fF, the largest of rise and fall, from run 23's views (release 1.3's figures as
+   given in its section below):
+
+   ============  =======  ===============  ===========  ===========
+   pin           clock    arc (ps)         release 1.3  release 1.4
+   ============  =======  ===============  ===========  ===========
+   ld_data[0]    clk      hold             107.5        106.6
+   ld_data[0]    clk      setup            -21.6        -20.9
+   ld_data[511]  clk      hold             104.3        97.8
+   ld_valid      clk      hold             135.0        59.1
+   ld_valid      clk      setup            -65.9        24.7
+   op_code[0]    clk      hold             116.5        117.0
+   op_code[0]    clk      setup            146.8        164.9
+   scan_in[0]    clk      hold             100.4        99.9
+   reg_wdata[0]  cfg_clk  hold             42.6         36.8
+   st_data[0]    clk      clock-to-output  421.8        347.4
+   cmp_valid     clk      clock-to-output  483.9        509.4
+   reg_rdata[0]  cfg_clk  clock-to-output  249.8        252.6
+   ============  =======  ===============  ===========  ===========
+
+   At FF, in the early view, the largest of rise and fall, the input hold on clk is at most
+   112.4 ps (st_ready) and at least 67.6 ps (scan_in[12]); ld_data[0] needs 93.7 ps.
+   op_ready's clock-to-output is 401.4 ps at SS, 4 fF. Sign-off timed every port against the
+   Interface description's budgets in run 23 and passed. The views were checked against the
+   final database (``make views``): the Liberty within 1.05 ps of the block's paths at SS,
+   0.67 at TT and 0.45 at FF. No arc-by-arc comparison by ``scripts/compare_views.py`` was
+   made, since run 22's views were not kept on this machine.
 
 
 Release 1.3

@@ -255,3 +255,4 @@ Records:
 - `run20_release_1_2.rst`: the release run of release 1.2, with the target report, every sign-off figure and the two failures fixed in cb7eef4; the layout in `run20_final.png`.
 - `run21_release_1_2.rst`: release 1.2 signed off from a clean clone, with the target report, every sign-off figure and the drop by region; the layout in `run21_final.png`.
 - `run22_release_1_3.rst`: release 1.3, the mended store port, copy loop and register port laid out: the first sign-off's drop and slew failures, the ECO stage trials and SIGNOFF PASS; the layout in `run22_final.png`.
+- `run23_release_1_4.rst`: release 1.4, the store latency mend laid out from a clean clone: the failing and passing bench cases, the flow, SIGNOFF PASS with every figure and the release targets; the layout in `run23_final.png`.

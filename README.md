@@ -8,34 +8,78 @@ operands. A grid of four K-groups by four columns of dot cells gives one 16x16x6
 every 272 cycles. There is one level and no hierarchy, so the flat timing run is the block's own run
 and there is no separate flat-timing step.
 
-![Release 1.3, run 22: the final layout](runs/run22_final.png)
+![Release 1.4, run 23: the final layout](runs/run23_final.png)
 
-Release 1.3 is **signed off**: run 22 gave `SIGNOFF PASS tmu: 28 passed` from `make signoff
-THREADS=8 SIGNOFF_ARGS=--record`, with every project check passing and `runs/signoff.csv`
-renewed: setup +10.4 ps at SS, hold +6.5 ps at FF, 101.76 mW at TT against the goal of 102, the
-drop 1.76% at most. It mends three faults of release 1.2's ports (the store order, the status
-copy loop across a core reset, and a register request at a configuration reset) in a new
-layout with the same pins, pin order and outline. Run 22 began as a clean clone of aafbbf8 with
-an empty build folder; the ECO stage was then changed and the clone brought to e30ca30, where
-`make signoff` ran the ECO stage and every later step again on the same routed database (the
-stamps hash each stage's inputs, and no earlier input changed). No fully clean run of e30ca30
-was made. Three of the release targets stay open, as in release 1.2, with their best figures
-and causes in `tb/pending`: the mean clk arrival (215.9 ps against 200), the worst clock group
-(30.7 ps against 15) and the gcells above 90% at global route (2,647 against 1,300). Releases
-1.2 (cb7eef4, run 21), 1.1 (3fac1ae, runs 13 and 15) and 1.0 (f1264f9, run 11) stay signed off.
-The figures below are run 22's unless named.
+Release 1.4 is **signed off**: run 23, a clean clone of f41c0f1 with an empty build folder, gave
+`SIGNOFF PASS tmu: 28 passed` from `make signoff THREADS=8 SIGNOFF_ARGS=--record` in 1 hour 29
+minutes, with every project check passing and `runs/signoff.csv` renewed: setup +10.4 ps at SS,
+hold +6.8 ps at FF, 101.69 mW at TT against the goal of 102, the drop 1.89% at most. It mends the
+store latency of release 1.3: after a refused store row came back, a STORE registered at the
+edge after the swap reached the pins a cycle late. The sequencer now keeps op_ready low at that
+one edge, and a STORE registered with st_ready high from its edge E-1 has row 0 on the pins at
+E+3 (register tile) or E+5 (accumulator) whatever was refused before. The layout is new, with
+the same pins, pin order and outline. The commits after f41c0f1 change the bench's place of the
+new cases (3c125bf, pulled into run 23 before its sign-off), documents and records, and no
+input of the flow. Three of the release targets stay open, with their best figures and causes
+in `tb/pending`: the mean clk arrival (216.2 ps against 200), the worst clock group (28.6 ps
+against 15) and the gcells above 90% at global route (2,148 against 1,300). Releases 1.3
+(cd21579, run 22), 1.2 (cb7eef4, run 21), 1.1 (3fac1ae, runs 13 and 15) and 1.0 (f1264f9, run
+11) stay signed off. The figures below are run 23's unless named.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst` (the pin
 order of every edge in `doc/pin_order.rst`), the design review `doc/design_review.rst`, the
 integration notes `doc/integration.rst` and the ECO flow with the spare cells `doc/eco.rst`. Runs
 are recorded in `runs/`, with the runs table in `runs/index.rst`.
 
+## Release 1.4
+
+What changed against release 1.3:
+
+- **Issue port** (`rtl/tmu_sequencer.sv`, `rtl/tmu.sv`): op_ready is low at the edge after a store
+  swap, the edge at which a refused row comes back on the pins after another row was offered in
+  its place. At that edge the returned row stalls the unit although st_ready may have been high
+  at the edge before, and a STORE registered there lost a cycle (row 0 at E+6 for an accumulator,
+  E+4 for a register tile). Every other store stall falls on an edge after a refusal, so the
+  latency rule holds whatever was refused before E-1. op_ready can now fall without a transfer
+  at that edge, which the integration notes give to the core.
+- **Store port** (`rtl/tmu_store_port.sv`): `held` is cleared by the next row that enters the
+  output register and read only while st_valid is high, so st_ready reaches only its registered
+  copy and the st_valid flop. The rows on the pins, their order and the stalls are release 1.3's.
+- **Bench**: the stalls run ends with the store latency cases (each row of a register tile STORE
+  refused once, then an illegal LOAD, a ZERO or nothing, then a STORE of an accumulator or a
+  register tile; row 0 at exactly E+5 or E+3). On cd21579's RTL the run fails, on f41c0f1's it
+  passes (the messages in run 23's record); sign-off allows twelve runs, so the cases join an
+  existing run. The twelve runs and their checks are otherwise as before.
+- **Documents**: the specification's Issue and sequencing (hold d), Hazards and Store skid and
+  stall sections, the Interface description's Issue port and Store port sections, and the
+  integration notes' release 1.4 section; a returned store row is now described as staying on
+  the pins apart from trading places for a cycle with the row beside it while both are refused.
+
+| target | limit | release 1.4 (run 23) | release 1.3 (run 22) | source |
+|---|---|---|---|---|
+| mean clk arrival at the registers, SS | at most 200 ps | 216.2 ps (TT 170.7, FF 146.3) | 215.9 ps | `make report-targets`; signoff `clocks` |
+| levels from the clk pin | at most 9 | 7 | 7 | `make report-targets` |
+| worst clock-gate group from the mean | at most 15 ps | 28.6 ps (operand column 0's gate) | 30.7 ps | `make report-targets` |
+| accumulator loop (reduce_item to running_sum) | recorded | launch 228.4, capture 197.9, slack +35.3 ps | launch 237.0, capture 199.6, slack +20.2 ps | `make report-targets` |
+| hold cells: after the tree, at global route, in the ECO stage | at most 1,850 in all | 1,240 (1,043 + 197 + 0) | 1,563 (1,401 + 162 + 0) | `make report-targets` |
+| global route | no overflow; at most 100 gcells at 100% and 1,300 above 90% | no overflow; 40 full; 2,148 above 90% | no overflow; 74; 2,647 | `make report-targets` |
+| detailed route | time and markers recorded | 27 min, 0 markers | 25 min, 0 markers | flow logs |
+| IR drop | at most 2% a rail | VDD 1.78% (12.5 mV), VSS 1.89% (13.2 mV) | VDD 1.66%, VSS 1.76% | signoff `ir` |
+| spare cells | groups within 25 um of every point | 798 cells in 38 groups, the farthest core point 23.78 um from a group | 798, 23.86 um | `scripts/list_spares.py` |
+| power at TT on the workload | at most 102 mW (goal) | 101.69 mW; clock network 4.30 mW | 101.76 mW | signoff `power`, `goals` |
+| setup at SS, hold at FF after the ECO stage | at least +10 and +5 ps | +10.4 ps, +6.8 ps | +10.4, +6.5 ps | signoff `slack` |
+| SLVT share of the final netlist | at most 32% | 19.50% of 64,959 cells | 19.86% | `scripts/vt_share.py` |
+| abstract | equal to release 1.1's | equal (1,189 pins) | equal | `scripts/check_abstract.py` |
+
+The open targets have the causes given for release 1.2 below; run 23 was not an attempt at them.
+
 ## Release 1.3
 
 What changed against release 1.2, each in the specification or the Interface description:
 
 - **Store port** (`rtl/tmu_store_port.sv`): a refused row that a swap brings back stays on the
-  pins, and stalls the unit, until it transfers. At most one later row transfers ahead of a
+  pins, and stalls the unit, until it transfers, apart from trading places for a cycle with the
+  row beside it while both are refused. At most one later row transfers ahead of a
   refused row, so a row never passes the row of an earlier STORE with the same st_tile and
   st_row, and a regular st_ready pattern starves no row. Before, with st_ready high at every
   second edge, a refused row was offered only at refusing edges while later rows passed it.
@@ -160,34 +204,34 @@ Three targets stay open (`tb/pending`):
 
 ## Targets and results
 
-The specification's targets, for release 1.3 (run 22) against release 1.2 (run 21, cb7eef4).
+The specification's targets, for release 1.4 (run 23) against release 1.3 (run 22, cd21579).
 Timing is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and clock gates
 in; anything that rests on the SRAMs' typical-only views is an estimate.
 
-| target | specification | release 1.3 (run 22) | release 1.2 (run 21) | source |
+| target | specification | release 1.4 (run 23) | release 1.3 (run 22) | source |
 |---|---|---|---|---|
 | tile multiply (16x16x64) | at most 272 cycles | 272 cycles | 272 cycles | bench run workload; signoff `goals` |
 | four sign pairs against the model | bit exact | all pass | all pass | bench run directed |
-| store latency | at most 5 cycles | 3 (register tile), 5 (accumulator) | same | bench assertion, every STORE |
-| store order | a later STORE's row never passes an earlier one with the same tags | at most one later row passes a refused row; asserted in the store_order run | not met (fault) | bench run store_order |
+| store latency | at most 5 cycles | E+3 (register tile), E+5 (accumulator) with st_ready high from E-1, whatever was refused before; exact edges checked on 70 STOREs after a refused row | E+4 and E+6 for a STORE registered at the edge after a swap (fault) | bench assertion, every STORE; bench run stalls |
+| store order | a later STORE's row never passes an earlier one with the same tags | at most one later row passes a refused row; asserted in the store_order run | same | bench run store_order |
 | dependent operations | no bubble | asserted on every back-to-back pair, pass | same | every bench run |
-| count clear | a write to an error count clears it, and only it; the old count within 23 ns | the bench's clear tests, 18 accounting trials, and clears after core resets of 4 to 10 cycles pass | the same without the short resets | bench runs registers, errors and status_reset |
-| coverage | 90% lines and branches | 100% (476 of 476) and 100% (187 of 187) | 100% and 100% | signoff `coverage`; also in CI |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (one of each proved equivalent); the 4 hand-made mutants of the count clear caught | 30 of 30, 20 of 20 | signoff `mutants`; `make clear-mutants`; both also in CI |
-| gate-level simulation | every run, random and all-ones starts | all twelve runs pass on the synthesized and the final netlist | all nine runs | signoff `gatesim` |
-| equivalence | final = synthesized = RTL | proved for every output, register (6,986), clock, reset and macro input; 7,019 RTL registers against the RTL | proved (6,984 registers) | signoff `equiv`, `rtl` |
-| size | about 50,000 cells, columns 2 to 4; sign-off allows 75,000 logic cells | 56,827 cells without buffers and ties (59,757 synthesized), 4 columns; the final netlist holds 64,887 cells with the 798 spare cells | 57,370 cells | signoff `size` |
-| clock | 909 ps | setup +10.4 ps at SS, +112.6 at TT, +144.3 at FF; shift mode +385.0 ps | +14.8, +118.0, +161.9; shift +377.3 ps | signoff `slack` |
-| hold | no violation | +6.5 ps at FF, +12.9 at TT, +19.2 at SS | +11.8, +20.2, +29.5 ps | signoff `slack` |
-| port registers | within 45.5 ps of the mean clock arrival | 17.7 ps at SS; clock pin slew 48.7 ps at TT (limit 60) | 26.9 ps; 41.1 ps | signoff `clocks` |
-| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | all pass (worst slew 0.292 ns against 0.32 at SS) | all pass | signoff `electrical` |
-| outline | 46% start, 1.6:1, long edge south | die 203.958 x 128.25 um, core 201.798 x 126.09 um, the same as release 1.1; 49.1% final without fill | the same; 49.0% | signoff `placement`, `goals`; `scripts/check_abstract.py` |
-| routing | no marker, open or short; signals on M1 to M7 | none; 397,468 um of signal wire, none above M7 | none; 397,504 um | signoff `routing` |
-| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, 6,986 flops; shift simulation passes on the final netlist | 16 chains, 6,984 flops | `scripts/check_scan.sh` |
-| LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes); the deck ran on 55 of 273 windows | both pass | signoff `lvs`, `drc` |
-| crossings | every crossing with a listed scheme | 62 crossings under five listed entries, none unlisted | 62, none unlisted | signoff `crossings` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 22 and each checked: Liberty within 1.0 ps of the block's paths at SS, TT and FF, early views differing only in clock-to-output, 1,189 LEF pins none moved, netlist equal to the sign-off netlist (64,897 cells), 16 chains and 76 spare flops off them; compared with release 1.2 in the integration notes | written from run 21 and checked | `make views` |
-| sign-off | SIGNOFF PASS | run 22: SIGNOFF PASS, 28 passed; the record wrote `runs/signoff.csv` | run 21: SIGNOFF PASS, 28 passed | `make signoff` |
+| count clear | a write to an error count clears it, and only it; the old count within 23 ns | the bench's clear tests, 18 accounting trials, and clears after core resets of 4 to 10 cycles pass | same | bench runs registers, errors and status_reset |
+| coverage | 90% lines and branches | 100% (474 of 474) and 100% (186 of 186) | 100% (476 of 476) and 100% (187 of 187) | signoff `coverage`; also in CI |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (one of the first proved equivalent); the 4 hand-made mutants of the count clear caught | 30 of 30, 20 of 20 | signoff `mutants`; `make clear-mutants`; both also in CI |
+| gate-level simulation | every run, random and all-ones starts | all twelve runs pass on the synthesized and the final netlist | same | signoff `gatesim` |
+| equivalence | final = synthesized = RTL | proved for every output, register (6,986), clock, reset and macro input; 7,019 RTL registers against the RTL | same (6,986 registers) | signoff `equiv`, `rtl` |
+| size | about 50,000 cells, columns 2 to 4; sign-off allows 75,000 logic cells | 57,113 cells without buffers and ties (60,023 synthesized), 4 columns; the final netlist holds 64,959 cells with the 798 spare cells | 56,827 cells | signoff `size` |
+| clock | 909 ps | setup +10.4 ps at SS, +102.8 at TT, +150.8 at FF; shift mode +386.2 ps | +10.4, +112.6, +144.3; shift +385.0 ps | signoff `slack` |
+| hold | no violation | +6.8 ps at FF, +15.7 at TT, +24.4 at SS | +6.5, +12.9, +19.2 ps | signoff `slack` |
+| port registers | within 45.5 ps of the mean clock arrival | 27.4 ps at SS; clock pin slew 54.1 ps at TT (limit 60) | 17.7 ps; 48.7 ps | signoff `clocks` |
+| slew, capacitance, port buffers | Liberty's limits; a buffer at each port | all pass (worst slew 0.293 ns against 0.32 at FF) | all pass | signoff `electrical` |
+| outline | 46% start, 1.6:1, long edge south | die 203.958 x 128.25 um, core 201.798 x 126.09 um, the same as release 1.1; 48.9% final without fill | the same; 49.1% | signoff `placement`, `goals`; `scripts/check_abstract.py` |
+| routing | no marker, open or short; signals on M1 to M7 | none; 391,939 um of signal wire, none above M7 | none; 397,468 um | signoff `routing` |
+| scan | every flop on a chain of at most about 600 | 16 chains of up to 460 flops, 6,986 flops; shift simulation passes on the final netlist | same | `scripts/check_scan.sh` |
+| LVS, DRC | every pin on its net; no marker beyond a stock block's | both pass (SRAMs as black boxes) | both pass | signoff `lvs`, `drc` |
+| crossings | every crossing with a listed scheme | 62 crossings under five listed entries, none unlisted | same | signoff `crossings` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | written from run 23 and each checked: Liberty within 1.05 ps of the block's paths at SS, 0.67 at TT and 0.45 at FF, early views differing only in clock-to-output, 1,189 LEF pins none moved, netlist equal to the sign-off netlist (64,969 cells), 16 chains and 76 spare flops off them; compared with release 1.3 in the integration notes | written from run 22 and checked | `make views` |
+| sign-off | SIGNOFF PASS | run 23: SIGNOFF PASS, 28 passed; the record wrote `runs/signoff.csv` | run 22: SIGNOFF PASS, 28 passed | `make signoff` |
 
 ## Release 1.1
 
@@ -231,36 +275,37 @@ which exports commit f1264f9 to `build/release-1.0` and runs its `make signoff` 
 ## Status
 
 Closed:
-- Release 1.3, signed off by run 22: `SIGNOFF PASS tmu: 28 passed` at e30ca30, the project's
-  checks in `make signoff` passing (abstract equal to release 1.1's, four-state, SLVT share,
-  floorplan, scan shift, spare listing, and the release targets with three open), and
-  `runs/signoff.csv` renewed from it. Run 22 began as a clean clone of aafbbf8; only the ECO
-  stage and the steps after it ran at e30ca30 (run 22's record).
-  Its views (`make views` in the same build, each checked) and the integration notes' release
-  1.3 section.
-- The three mends of release 1.3 (store order, status copy loop across resets, register
-  request at a configuration reset), each with a bench run that fails on release 1.2's RTL and
-  passes on the mended one; the locked size limit in `signoff/`; the eight port details in the
-  documents.
-- Release 1.2 (run 21, cb7eef4), 1.1 (runs 13 and 15) and 1.0 (run 11) stay signed off, and
-  1.1 and 1.0 rebuild from this repository (`make release-1.1`, `make release-1.0`).
+- Release 1.4, signed off by run 23 from a clean clone of f41c0f1 with an empty build folder:
+  `SIGNOFF PASS tmu: 28 passed`, the project's checks in `make signoff` passing (abstract equal
+  to release 1.1's, four-state, SLVT share, floorplan, scan shift, spare listing, and the
+  release targets with three open), and `runs/signoff.csv` renewed from it. Its views (`make
+  views` in the same build, each checked) and the integration notes' release 1.4 section.
+- The store latency mend of release 1.4, with the stalls run's latency cases failing on release
+  1.3's RTL and passing on the mended one; the store port's returned-row wording in the
+  Interface description and the integration notes.
+- Release 1.3 (run 22, cd21579), 1.2 (run 21, cb7eef4), 1.1 (runs 13 and 15) and 1.0 (run 11)
+  stay signed off, and 1.1 and 1.0 rebuild from this repository (`make release-1.1`, `make
+  release-1.0`).
 - CI (`.ci/run`, `make ci`) passed at fca9736 from a clean clone with an empty HOME, in 15
   minutes 12 seconds on this machine, with the twelve bench runs.
 
 Open:
-- No fully clean run of e30ca30 was made: its flow up to detailed routing is aafbbf8's, which
-  run 22 ran from an empty build folder, and the stamps reran the ECO stage and everything
-  after it.
-- The three targets in `tb/pending`: mean clk arrival (215.9 ps), worst clock group (30.7 ps),
-  gcells above 90% (2,647), with release 1.2's causes.
-- The power goal is met by 0.24 mW, and the banks' share (68.97 mW) is the specification's
+- The latency rule is kept by holding op_ready low for one edge after each store swap, so
+  op_ready can fall without a transfer. No mend inside the store port meets the latency, the
+  store order, the st_valid rule and the st_ready fan-out together (specification, Store skid
+  and stall). A STORE that the core offers at that edge registers one edge later, and row 0
+  reaches the pins at the same edge as in release 1.3; the gap of one cycle on the pins after a
+  returned row transfers also stays.
+- The three targets in `tb/pending`: mean clk arrival (216.2 ps), worst clock group (28.6 ps),
+  gcells above 90% (2,148), with release 1.2's causes.
+- The power goal is met by 0.31 mW, and the banks' share (69.00 mW) is the specification's
   stated figure, since their views carry no power. The ECO stage's power swaps did not run in
-  run 22.
-- Setup at SS is +10.4 ps against the ECO stage's margin of 10, on paths whose data cells are
-  all SLVT; hold at FF +6.5 ps.
-- The integration notes compare release 1.3's port timing with release 1.2's figures as
-  recorded from run 21's views for a table of pins, not arc by arc, since run 21's views were
-  not kept on this machine.
+  run 23.
+- Setup at SS is +10.4 ps against the ECO stage's margin of 10, hold at FF +6.8 ps, and the drop
+  1.89% at `clktrunk_tap_2_0` against 2%.
+- The integration notes compare release 1.4's port timing with release 1.3's figures as recorded
+  from run 22's views for a table of pins, not arc by arc, since run 22's views were not kept on
+  this machine.
 - Carried from release 1.1: the ECO routing stage's convergence is not proved on another patch;
   the bench's clear accounting trials are exact in 15 of 18 trials; the banks have typical
   views only, so figures that rest on them are estimates; the reset pins' Liberty views keep
