@@ -26,6 +26,13 @@ row passing the returned one (the store order), or is not, and st_valid falls af
 refusal (the handshake rule that the bench asserts); and a row left unseen in O costs a
 cycle on the pins that no later stall can absorb while st_ready stays high.
 
+A trial of the other choice, not committed, let the next row enter O behind a returned row
+and offered it only if the returned row transferred at that edge, with the unit stalled and
+op_ready held low only after a second refusal. With release 1.3's bench it failed six of the
+twelve runs: five on the assertion that st_valid stays high after a refused row (random seeds
+1 and 2, core_reset, cfg_reset, store_order) and stalls on an unexpected store row (tile 5,
+row 15). It was dropped for the mend below.
+
 The RTL mend
 ------------
 

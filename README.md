@@ -286,8 +286,9 @@ Closed:
 - Release 1.3 (run 22, cd21579), 1.2 (run 21, cb7eef4), 1.1 (runs 13 and 15) and 1.0 (run 11)
   stay signed off, and 1.1 and 1.0 rebuild from this repository (`make release-1.1`, `make
   release-1.0`).
-- CI (`.ci/run`, `make ci`) passed at fca9736 from a clean clone with an empty HOME, in 15
-  minutes 12 seconds on this machine, with the twelve bench runs.
+- CI (`.ci/run`, `make ci`) passed at 2d7e6ba from a clean clone with an empty HOME, in 15
+  minutes 24 seconds on this machine, with the twelve bench runs (the stalls run with the store
+  latency cases).
 
 Open:
 - The latency rule is kept by holding op_ready low for one edge after each store swap, so
